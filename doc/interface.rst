@@ -1,0 +1,155 @@
+Marlstone-PDOA interface
+========================
+
+This is what the block shows at its ports and registers. The function
+behind them is given in the specification (``doc/plan.rst``).
+
+Ports
+-----
+
+All ports except ``fab_clk``, ``fab_rst_n`` and ``ahb_*`` are synchronous
+to ``core_clk``.
+
+=====================  =====  ======  ===============================================
+port                   dir    width   function
+=====================  =====  ======  ===============================================
+``core_clk``           in     1       core clock, 1.0 GHz, enters at the north-east
+``fab_clk``            in     1       fabric clock, 200 MHz
+``core_rst_n``         in     1       core reset, active low, asynchronous assertion
+``fab_rst_n``          in     1       fabric reset, active low, asynchronous assertion
+``rxa_i``, ``rxa_q``   in     8 each  chain A sample, two's complement (west, north half)
+``rxb_i``, ``rxb_q``   in     8 each  chain B sample, two's complement (west, south half)
+``rx_valid``           in     1       high for the whole preamble (west, middle)
+``res_valid``          out    1       result offered (east)
+``res_ready``          in     1       result taken when high with ``res_valid``
+``res_data``           out    64      result word, held while ``res_valid`` is high
+``ahb_hsel``           in     1       AHB-Lite slave select (north)
+``ahb_haddr``          in     16      byte address
+``ahb_htrans``         in     2       transfer type
+``ahb_hwrite``         in     1       write
+``ahb_hsize``          in     3       transfer size; only 2 (word) is served
+``ahb_hburst``         in     3       ignored
+``ahb_hprot``          in     4       ignored
+``ahb_hwdata``         in     32      write data
+``ahb_hready``         in     1       bus ready
+``ahb_hreadyout``      out    1       slave ready
+``ahb_hresp``          out    1       0 OKAY, 1 ERROR
+``ahb_hrdata``         out    32      read data
+``scan_en``            in     1       scan shift enable; 0 in functional mode
+``scan_in``            in     12      scan chain inputs (south)
+``scan_out``           out    12      scan chain outputs (south)
+=====================  =====  ======  ===============================================
+
+Result port
+-----------
+
+``res_valid`` rises when a result is ready and stays high, with
+``res_data`` unchanged, until a cycle in which ``res_ready`` is high. The
+transfer takes place in that cycle, and ``res_valid`` falls after it. The
+core accepts no new preamble until the result is taken.
+
+=========  ======================================================
+bits       field
+=========  ======================================================
+15:0       angle, signed, from the angle map
+31:16      PDoA, 16 bits per turn
+47:32      phase of chain A at the first-path tap, 16 bits per turn
+57:48      first-path tap
+58         short: preamble under 1,016 samples, not searched
+59         no edge: no crossing before the peak, peak tap used
+60         saturation in either chain during the preamble
+63:61      sequence number, 0 after core reset, +1 each result
+=========  ======================================================
+
+In a short result, bits 57:0 are zero apart from bits 58 and 60.
+
+AHB-Lite registers
+------------------
+
+Only single 32-bit transfers (``ahb_hsize`` = 2) to word-aligned addresses
+are served, with zero wait states unless stated. Any other size, an
+unmapped address, a write to a read-only register and a refused write
+complete with the two-cycle ERROR response. Reads return zero in unused
+bits.
+
+========  ============  ====  ==============================================
+address   name          kind  fields
+========  ============  ====  ==============================================
+0x0000    CTRL          RW    [0] enable (always writable);
+                              [1] core enable seen, read only;
+                              [2] core in reset, read only
+0x0004    STATUS        RO    core state, through the handshake (below)
+0x0008    START_FREQ    CFG   [19:0] start frequency word, signed
+0x000C    LOOP          CFG   [5:0] gain shift G; [25:16] target tap T
+0x0010    SEARCH        CFG   [9:0] noise window start W; [19:16] window
+                              size N; [31:24] threshold factor K
+0x0014    CAL           CFG   [15:0] calibration offset C
+0x0040 +  ANGLE0 to     CFG   [15:0] base B(s); [31:16] slope S(s),
+4 s       ANGLE15             for s = 0 to 15
+0x4000 +  CIR           RO    CIR word through the handshake (below)
+========  ============  ====  ==============================================
+
+CFG registers are refused while CTRL.enable or the core enable seen is 1.
+Writes of W or T above 1015 store 1015, and of N above 8 store 8.
+
+Reset values: enable 0; START_FREQ 0; G 20, T 16; W 512, N 6, K 64 (4.0);
+C 0; the angle table as in the specification (B(s) = 4096 s - 65536 for
+s >= 8, S(s) = 4096).
+
+STATUS and CIR reads cross to the core through a four-phase handshake and
+insert wait states until the answer returns (about eight ``fab_clk``
+cycles).
+
+STATUS fields: [2:0] core state (0 IDLE, 1 ACCUMULATE, 2 DRAIN, 3 SEARCH,
+4 REFETCH, 5 PHASE, 6 RESULT); [3] ready; [4] shadows loaded; [5] overrun
+(count not zero); [15:8] overrun count; [25:16] peak tap of the last
+search; [28:26] sequence number of the last result.
+
+CIR address bits: [13] chain (0 A, 1 B), [12:3] tap, [2] component (0 I,
+1 Q). The read returns the 24-bit component sign-extended to 32 bits. A
+tap above 1015 returns ERROR.
+
+Where requests meet
+-------------------
+
+====================================  ============================================
+case                                  outcome
+====================================  ============================================
+CIR read outside IDLE                 ERROR, no bank access
+CIR read seen in the cycle a          the read is served and returns the CIR as
+preamble starts                       it was before the preamble (first write is
+                                      five cycles later)
+CFG write while enabled or while      ERROR, register unchanged
+the core enable seen is 1
+CTRL write clearing enable during     accepted; the core aborts the preamble or
+a preamble or search                  search, finishes writes in flight, returns
+                                      to IDLE, gives no result
+CTRL write setting enable             the core loads the shadows, then becomes
+                                      ready within 32 core cycles
+STATUS or CIR read while the core     ERROR
+is in reset, or a core reset during
+the handshake
+``rx_valid`` rise while not ready     preamble dropped, overrun count + 1
+``rx_valid`` rise while a result is   preamble dropped, overrun count + 1
+waiting
+====================================  ============================================
+
+Resets
+------
+
+=================  ===============================================================
+reset alone        effect
+=================  ===============================================================
+``core_rst_n``     preamble or search aborted without result; ``res_valid`` low;
+                   shadows cleared and reloaded after release if enable is set;
+                   overrun count and sequence number cleared; no sample accepted
+                   and no host request served until release
+``fab_rst_n``      configuration to reset values, enable cleared, so the core
+                   aborts any preamble or search; the AHB slave returns to idle
+                   with ``ahb_hreadyout`` high; a STATUS or CIR request in flight
+                   is dropped
+=================  ===============================================================
+
+No port accepts a transfer while the logic behind it is in reset: samples
+are ignored and ``res_valid`` is low during a core reset, and the AHB slave
+ignores address phases during a fabric reset.

@@ -1,0 +1,319 @@
+Marlstone-PDOA specification
+============================
+
+Marlstone-PDOA accumulates the channel impulse response (CIR) of two UWB
+receive chains over an 802.15.4z HRP preamble, finds the first path, and
+reports the phase difference of arrival (PDoA) and the angle of arrival to
+the MAC's timestamp unit. The block is one flat design (``pdoa``) on ASAP7,
+closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). This document fixes
+the function bit for bit, the pipeline, the memories, the clocks and the
+floorplan. The ports and registers are specified in the interface
+description (``doc/interface.rst``).
+
+Units are: a sample is one 8-bit two's-complement I/Q pair of one chain; a
+tap is one of the 1,016 positions of a symbol; a turn is a full phase circle.
+
+Overview
+--------
+
+Each chain delivers one sample per ``core_clk`` cycle while ``rx_valid`` is
+high. A shared tracker derotates both chains by the same numerically
+controlled oscillator (NCO) phase and assigns every sample the same tap
+index. Each chain adds its derotated sample into its CIR, held in four SRAM
+banks. When ``rx_valid`` falls, a search pass over the CIR estimates the
+noise floor, finds the peak and the leading edge before it. The CIR of both
+chains at the leading-edge tap is fed to a vectoring CORDIC, and the phase
+difference is mapped to an angle through a 16-segment table. The result
+leaves on a 64-bit valid/ready port.
+
+The host configures the block over an AHB-Lite slave on ``fab_clk``, which
+is asynchronous to ``core_clk``.
+
+Function
+--------
+
+The formats below are normative. The reference model (``model/``) follows
+them and the RTL must match it bit for bit.
+
+Preamble and sample index
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A preamble is accepted when ``rx_valid`` rises while the core is ready (see
+`Core state sequence`_). The sample captured with the first high
+``rx_valid`` is sample 0; every following cycle with ``rx_valid`` high
+carries the next sample n. The preamble ends with the first cycle in which
+``rx_valid`` is low. Every accepted sample advances the NCO.
+
+Tap counter and symbols
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sample 0 goes to tap 0 of symbol 0. Normally each sample goes to the tap
+after its predecessor's, and tap 1015 is followed by tap 0 of the next
+symbol. A slip changes only this wrap:
+
+* skip: the sample after tap 1015 goes to tap 1, so tap 0 receives nothing
+  in that symbol;
+* hold: the sample after tap 1015 is discarded (not written and not seen by
+  the tracker), and the sample after it goes to tap 0.
+
+Symbol 0 therefore holds exactly samples 0 to 1015. Symbols that follow a
+slip start with the sample after tap 1015 of the previous symbol (the
+discarded one for a hold). This sample is called the first sample of the
+symbol, b(k) for symbol k.
+
+NCO and derotation
+~~~~~~~~~~~~~~~~~~
+
+The NCO phase P is 20 bits (2^20 per turn) and the frequency word F is a
+20-bit signed value. P(0) = 0 and P(n) = (P(n-1) + F(n)) mod 2^20, where
+F(n) is the frequency word in force for sample n. F starts at the
+configured start frequency and changes only at the first sample of a symbol
+(see `Tracker decisions`_).
+
+The table index is k = P(n)[19:10]. The sine table is built from a quarter
+wave of 257 unsigned 9-bit entries,
+Q(m) = round(511 * sin(2 pi m / 1024)) for m = 0 to 256, rounded half away
+from zero (Q(0) = 0, Q(256) = 511). With q = k[9:8] and m = k[7:0]:
+
+======  ===============
+q       sin(k)
+======  ===============
+0       Q(m)
+1       Q(256 - m)
+2       -Q(m)
+3       -Q(256 - m)
+======  ===============
+
+and cos(k) = sin((k + 256) mod 1024). Both are 10-bit signed values.
+
+The derotated sample of (I, Q) with C = cos(k) and S = sin(k) is
+
+* I' = floor((I * C + Q * S + 64) / 128)
+* Q' = floor((Q * C - I * S + 64) / 128)
+
+which is a multiplication by exp(-j theta), rounded half up to 11 bits
+(-1024 to 1023; the largest magnitude reached is 723, so no saturation is
+needed).
+
+Accumulation
+~~~~~~~~~~~~
+
+For every sample written to tap t, each chain reads its sum (I, Q) at tap t,
+adds the derotated sample to each component and writes the result back,
+saturated to 24-bit signed (-2^23 to 2^23 - 1). During symbol 0 the old sum
+is taken as zero, so the first symbol overwrites the CIR and no clearing
+pass is needed. A preamble shorter than 1,016 samples leaves taps from an
+earlier preamble in the CIR, so it is not searched (see below).
+
+The result's saturation flag is set when any component of either chain
+saturated during the preamble.
+
+Tracker decisions
+~~~~~~~~~~~~~~~~~
+
+During each symbol the tracker watches chain A's derotated samples (this
+symbol's increments, not the sums). For each sample not discarded it forms
+the metric ``|I'| + |Q'|`` and keeps the first sample of the symbol with
+the largest metric, as its tap p, the sample s = (sI, sQ) and the old sum
+a = (aI, aQ) read at that tap (zero in symbol 0).
+
+After the last sample of symbol k (tap 1015) the tracker computes:
+
+* the cross product X = aI * sQ - aQ * sI (36-bit signed, exact);
+* the frequency error E = floor(X / 2^G), with G the configured gain shift
+  (0 to 63);
+* the new frequency word F' = clamp(F + E, -2^19, 2^19 - 1);
+* the tap distance d = (p - T) mod 1016 with T the configured target tap,
+  taken as d - 1016 when d >= 508;
+* a slip request: hold when d > 1, skip when d < -1, none otherwise. No slip
+  is requested when the slip decided after symbol k-1 is still pending.
+
+Both take effect at the first sample of symbol k + 2: F(b(k+2)) = F', and
+the wrap from symbol k + 1 to k + 2 follows the slip. A slip is pending from
+its decision until that wrap. A preamble that ends inside symbol k + 1 or
+earlier never applies the decision. A preamble that ends inside a symbol
+makes no decision for it.
+
+Search
+~~~~~~
+
+A preamble of at least 1,016 samples is searched after its last write. The
+pass visits the 1,016 taps once, in the order t(j) = (W + j) mod 1016 for
+j = 0 to 1015, where W is the configured noise window start. The power of a
+tap is the sum of the squares of the four components of both chains (A I, A
+Q, B I, B Q), each truncated to bits 23:8 as a 16-bit signed value. The
+power is a 33-bit unsigned value.
+
+* Noise floor: the sum of the powers at j = 0 to 2^N - 1, divided by 2^N
+  (truncated), with N the configured window size (0 to 8).
+* Threshold: floor(noise floor * K / 16), with K the configured 8-bit
+  threshold factor. A tap crosses when its power is greater than the
+  threshold.
+* Peak: over j = 2^N to 1015, the first tap (in pass order) with the largest
+  power.
+* Leading edge: among the taps at j_peak - 63 to j_peak with j >= 2^N, the
+  crossing tap with the smallest j. With no crossing there, which happens
+  only when the power at the peak is not above the threshold, the peak tap
+  is used and the result's no-edge flag is set.
+
+Phase and angle
+~~~~~~~~~~~~~~~
+
+The CIR of each chain at the leading-edge tap (24-bit I and Q) gives the
+chain's phase through a vectoring CORDIC, in 16 bits per turn. With x = I,
+y = Q sign-extended to 26 bits:
+
+* Pre-rotation: if x < 0, then x = -x, y = -y and z = 32768; else z = 0.
+* Iterations i = 0 to 15: if y >= 0, then x = x + (y >>> i),
+  y = y - (x >>> i), z = z + A(i); else x = x - (y >>> i),
+  y = y + (x >>> i), z = z - A(i). Both right-hand sides use the values
+  before the iteration, ``>>>`` is an arithmetic shift (floor) and z wraps
+  modulo 2^16.
+* A(i) = round(65536 * atan(2^-i) / (2 pi)): 8192, 4836, 2555, 1297, 651,
+  326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+* The phase is z after iteration 15.
+
+The PDoA is D = (phase A - phase B - C) mod 2^16, with C the configured
+calibration offset. The angle map has 16 entries, each a signed 16-bit base
+B(s) and a signed 16-bit slope S(s). With s = D[15:12] and f = D[11:0], the
+angle is clamp(B(s) + floor(S(s) * f / 4096), -32768, 32767). The reset
+table gives B(s) = 4096 * s - 65536 * (s >= 8) and S(s) = 4096, so the
+angle equals D read as a signed value.
+
+Result
+~~~~~~
+
+Every accepted preamble that is not aborted gives one result word. A
+preamble of fewer than 1,016 samples gives a result with only the short
+flag, the saturation flag and the sequence number set. The fields are
+listed in the interface description.
+
+Timing of the result
+~~~~~~~~~~~~~~~~~~~~
+
+With ``res_ready`` high, ``res_valid`` rises within 1024 / L + 80 core
+cycles of the first cycle in which ``rx_valid`` is low, where L is the
+number of search lanes. Throughput is one sample per chain per cycle
+without stall while ``rx_valid`` is high.
+
+Core state sequence
+-------------------
+
+==========  ===========================================================
+state       action
+==========  ===========================================================
+IDLE        waits for a preamble; serves CIR readout
+ACCUMULATE  accepts samples while ``rx_valid`` is high
+DRAIN       finishes the writes in flight
+SEARCH      one pass over the CIR, L taps a cycle
+REFETCH     reads the leading-edge tap from both chains
+PHASE       CORDIC and angle map
+RESULT      offers the result until ``res_ready`` takes it
+==========  ===========================================================
+
+The state codes 0 to 6 follow the order of the table. The core is ready in
+IDLE when it is enabled, its configuration shadows are loaded and the
+tracker has preloaded its pipeline. A ``rx_valid`` rise in any other
+condition drops the whole preamble and adds one to the overrun count (8
+bits, saturating), which is cleared by a core reset and by each shadow load.
+The core is ready at most 32 core cycles after the synchronized enable
+rises, after a core reset ends with the enable set, and after a result is
+taken.
+
+A short preamble goes from DRAIN straight to RESULT. Clearing the enable
+(or a fabric reset, which clears it) in ACCUMULATE, DRAIN, SEARCH, REFETCH
+or PHASE aborts the preamble: the writes in flight finish through DRAIN and
+the core returns to IDLE with no result. A result already in RESULT is
+still offered until it is taken.
+
+Configuration shadows
+~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers live in the fabric domain. The core copies them
+into its own shadow registers when its synchronized enable is 1 and the
+shadows are not loaded. The loaded flag is cleared while the synchronized
+enable is 0 and by a core reset. Configuration writes are refused while the
+enable or its copy fed back from the core is 1, so the registers are
+static whenever the core may copy them.
+
+Pipeline
+--------
+
+Edges are counted from the edge that captures a sample in its port register
+(edge 0). Both chains follow the same schedule.
+
+====  ========================================================
+edge  action
+====  ========================================================
+0     port registers capture the sample, beside the west pins
+1     derotator products
+2     derotated 11-bit I and Q
+3     sample in the bank pair's local register; bank t mod 4
+      captures the read address
+4     bank output plus sample, saturated, captured
+5     bank captures the write
+====  ========================================================
+
+The sample-to-write latency is 5 edges in both chains (the specification
+allows at most 7). The cosine and sine for sample n are at the multiplier
+inputs at edge 0 of sample n. Because a preamble's start cannot be
+predicted, every register from the NCO to the multiplier inputs is
+preloaded in IDLE with the values of the first samples, and each stage
+advances on the port-registered ``rx_valid``.
+
+Memories
+--------
+
+Each chain has four ``fakeram_256x64`` banks behind the ``pdoa_sram``
+wrapper. Tap t lives in bank t mod 4 at word t div 4 (words 254 and 255 are
+unused). A word holds I in bits 23:0 and Q in bits 47:24; bits 63:48 are
+written as zero.
+
+A bank's read and write of one tap are exactly two edges apart. Normally a
+bank is read every fourth edge, so it sees one access every other cycle. A
+skip moves the next read of a bank to three edges after its last read, a
+hold to five, so neither meets the write two edges after the read, and a
+single-port bank never sees a read and a write on one edge.
+
+In SEARCH and REFETCH the banks are only read. The bank clocks are never
+gated; an idle bank is held by ``ce_in`` low. The macro's read data is
+valid after the edge that captures the address and is used only in the
+cycle after a read.
+
+The project's simulation model of the macro (``tb/fakeram_256x64.sv``)
+writes the word as given (the kit's model ORs it into the old word) and
+returns the old word on a write.
+
+Clocks and resets
+-----------------
+
+=============  ========  ======================================
+clock          period    domain
+=============  ========  ======================================
+``core_clk``   1.0 ns    samples, CIR, search, result port
+``fab_clk``    5.0 ns    AHB-Lite slave and configuration
+=============  ========  ======================================
+
+The two clocks are asynchronous. In scan shift both are driven by one
+100 MHz tester clock. Each reset is asserted asynchronously and released
+through a two-flop synchronizer of its own domain; all other registers have
+a synchronous reset or none. Clock gates with their test enable on
+``scan_en`` stop the accumulators' sample and sum registers outside
+ACCUMULATE and DRAIN, the search, CORDIC and angle units outside their
+states, and the shadow and configuration registers outside loads and
+writes. Each domain's synchronized reset is ORed into its gate enables.
+
+Crossings
+~~~~~~~~~
+
+==========================  =============  ===============================
+signal                      direction      scheme
+==========================  =============  ===============================
+enable                      fabric to core two-flop synchronizer
+core enable (fed back)      core to fabric two-flop synchronizer
+core reset state            core to fabric two-flop synchronizer
+configuration registers     fabric to core held data, loaded after the
+                                           synchronized enable
+host request                fabric to core four-phase handshake, held data
+host response               core to fabric held data of the same handshake
+==========================  =============  ===============================

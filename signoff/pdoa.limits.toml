@@ -1,0 +1,78 @@
+# Marlstone-PDOA block limits, from its requirements
+kind = "block"
+kit = "asap7"
+
+# planned size is about 50,000 placed cells; this ceiling is twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x64 = 1.0
+
+# clocks: scan shift first, since the first matching entry binds
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "fab_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.150]
+
+# west edge: samples from the abutting RF front end
+[[timing.port]]
+name = "rx*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+# east edge: result port to the timestamp unit
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# north edge: AHB-Lite on the fabric clock
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
+# every port in scan shift, from the tester
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# drivers and loads at every port, in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# one sample per chain every cycle, from the workload run's FIGURE samples_per_cycle
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 1.0
+
+# result within 1024/L + 80 cycles of the preamble's end, from FIGURE latency_cycles and FIGURE lanes
+[[goal]]
+figure = "result_latency_margin"
+value = "bench_max_latency_cycles - 1024.0 / bench_lanes - 80"
+max = 0

@@ -122,7 +122,8 @@ After the last sample of symbol k (tap 1015) the tracker computes:
 * the cross product X = aI * sQ - aQ * sI (36-bit signed, exact);
 * the frequency error E = floor(X / 2^G), with G the configured gain shift
   (0 to 63);
-* the new frequency word F' = clamp(F + E, -2^19, 2^19 - 1);
+* the new frequency word F' = clamp(F + E, -2^19, 2^19 - 1), where F is
+  the word in force during symbol k;
 * the tap distance d = (p - T) mod 1016 with T the configured target tap,
   taken as d - 1016 when d >= 508;
 * a slip request: hold when d > 1, skip when d < -1, none otherwise. No slip

@@ -153,3 +153,11 @@ reset alone        effect
 No port accepts a transfer while the logic behind it is in reset: samples
 are ignored and ``res_valid`` is low during a core reset, and the AHB slave
 ignores address phases during a fabric reset.
+
+Each reset ends inside the block two edges of its own clock after the port
+rises, because it is released through a two-flop synchronizer. The AHB slave
+therefore takes address phases from the third rising edge of ``fab_clk``
+after ``fab_rst_n`` rises. It answers OKAY at the first two edges but
+ignores the transfer, so the fabric must release the bus master's reset no
+earlier than the block's. The core takes a preamble or a host request once
+it is ready, as described above.

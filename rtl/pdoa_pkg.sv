@@ -3,7 +3,7 @@
 package pdoa_pkg;
 
   // search lanes (taps per cycle), 1 to 4
-  localparam int LANES = 2;
+  localparam int LANES = 4;
 
   localparam int TAPS = 1016;
   localparam int TAP_W = 10;

@@ -1,0 +1,137 @@
+Marlstone-PDOA design review
+============================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix taken into the specification or the reason for none, and
+the testbench run or flow run that covers it. Rows 11 onwards were found
+while the specification, the model and the RTL were written. Testbench runs
+are named as in the testbench description (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 34 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1. The SRAM banks sat behind the accumulator's clock gate, which is
+       closed in SEARCH and IDLE. With two lanes every search cycle squared
+       the last DRAIN word, and a CIR read in IDLE returned it too.
+     - high
+     - Bank clock pins are never gated. An idle bank is held with its chip
+       enable low, and only the sample and sum registers are gated.
+     - ``workload`` (results against the model), ``cir_states`` (CIR read
+       after RESULT and in every state)
+   * - 2. Enable was part of the locked configuration, so writing 0 to it
+       was refused. After a fabric reset the loaded flag stayed set and the
+       core kept the old calibration.
+     - high
+     - Enable sits in CTRL, which is always writable. The loaded flag is
+       cleared while the synchronized enable is 0. Configuration writes are
+       refused until the enable fed back from the core reads 0.
+     - ``config`` (disable, new calibration and angle table, re-enable,
+       next result against the model; the same after a fabric reset)
+   * - 3. Synchronous resets could not pass closed clock gates. A fabric
+       reset without a write left enable at 1, and gated flops stayed
+       unknown after power-up.
+     - high
+     - Each domain's synchronized reset is ORed into every gate enable of
+       that domain. Enable, loaded and valid bits use ungated clocks.
+     - four-state reset simulation, ``core_reset``, ``fab_reset``
+   * - 4. In symbol 0 the write ignored the old sum but the tracker's
+       cross product used it, about 64 times a real value after a long
+       preamble and unknown after power-up.
+     - high
+     - The bank read data is forced to zero at the adder input while the
+       first-symbol flag is set, so the tracker sees zero too.
+     - ``workload`` (four back-to-back preambles with different channels)
+   * - 5. Sample 1 reaches the multipliers before any register has seen
+       ``rx_valid``, so samples 0 to 2 were derotated with phase 0.
+     - high
+     - Every register from the NCO to the multipliers is preloaded in IDLE
+       with the first samples' values and advances on the port-registered
+       ``rx_valid``.
+     - ``start_freq`` (non-zero start frequency, CIR and result against
+       the model from sample 0)
+   * - 6. Taking the peak from accumulated sums kept the old peak after a
+       slip, so a slip was requested every symbol and the energy spread
+       over about 60 taps.
+     - high
+     - The peak is taken over this symbol's derotated chain-A samples. No
+       slip is requested while one is pending.
+     - ``drift`` (40 symbols with drift both ways, four holds and three
+       skips, peak within one tap of the target; target at the wrap)
+   * - 7. The leading-edge window held 65 taps against a 64-bit record, a
+       wrapping noise window left taps without a crossing bit, and with no
+       crossing the REFETCH address was undefined.
+     - medium
+     - The window is j_peak - 63 to j_peak in pass order, counting only
+       taps after the noise window. With no crossing the peak tap is used
+       and flagged.
+     - ``edges`` (crossings at j_peak - 63 and j_peak - 64, wrapping
+       window, noise only, N = 0 and N = 8, equal maxima)
+   * - 8. After a core reset alone with enable set, an ``rx_valid`` rise in
+       the cycle of the shadow load started with a start frequency of 0.
+     - medium
+     - A preamble is accepted only when the core is ready: enabled, shadows
+       loaded and tracker preloaded. An earlier rise is dropped and counted.
+     - ``ready_sweep`` (rise in each of the first 48 cycles after the
+       enable write and 38 after core reset release)
+   * - 9. An outline sized from synthesized area misses scan flops, taps,
+       hold buffers, repair and the clock tree, so routed utilization comes
+       out at 58 to 62% against 52%.
+     - medium
+     - The outline is fixed at RTL freeze from the first full pass, so that
+       routed utilization is 52%.
+     - floorplan check in CI, utilization of the sign-off run
+   * - 10. The farthest SRAM clock pin is about 288 um from the north-east
+       entry: about 390 ps of insertion with RVT clock cells against the
+       350 ps limit.
+     - medium
+     - Clock tree cells are LVT, and the leakage recovery leaves them alone.
+     - insertion-delay and skew script on every routed run
+   * - 11. A late answer to an aborted host request (core reset or fabric
+       reset during the handshake) could be taken for the next request.
+     - high
+     - The core side finishes a withdrawn request without acknowledging it,
+       and takes no request for 16 core cycles after a core reset.
+     - ``core_reset``, ``fab_reset`` (reads during handshakes)
+   * - 12. Through the two-flop reset synchronizer, an AHB transfer offered
+       in the first two fabric cycles after ``fab_rst_n`` rises is ignored
+       but answered OKAY.
+     - medium
+     - The interface description states that address phases are taken from
+       the third edge after release, and the integration notes require the
+       bus master's reset to be released no earlier.
+     - ``fab_reset`` (a transfer at the first edge the slave takes)
+   * - 13. The kit's SRAM model ORs a write into the old word and drives
+       unknown data while the chip enable is low.
+     - medium
+     - The project's macro model writes the word as given. The design uses
+       read data only in the cycle after a read.
+     - every run (CIR and results against the model)
+   * - 14. A component reaches the 24-bit limit only after 11,603 symbols
+       (2^23 / 723), beyond any 802.15.4z preamble, so the saturation test
+       runs 12 million cycles, over the testbench's time budget.
+     - low
+     - None in the design, because the widths are fixed by the
+       requirements. The saturation run is kept out of the sign-off runs
+       and run by ``make test-long``.
+     - ``saturation`` (11,720 symbols, both chains saturate)
+   * - 15. A decision adds its error to the frequency word in force during
+       its own symbol, so decisions after even and odd symbols build on
+       separate words, and the loop gain grows with the accumulated sum.
+       At G = 14 the word swings by hundreds within 64 symbols.
+     - medium
+     - None in the design, because the loop is specified so. The reset gain
+       shift is 20, and the specification states which word is used.
+     - ``drift``, ``config`` (frequency word against the model)
+   * - 16. With an 8-symbol preamble the noise floor of the truncated
+       powers is 1 or 2, so noise taps can cross a threshold of 4 to 8 and
+       the leading edge can land on noise.
+     - low
+     - None, because the truncation to bits 23:8 is fixed by the
+       requirements. Longer preambles or a larger threshold factor avoid it.
+     - ``edges`` (noise-only preamble), ``workload``

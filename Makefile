@@ -27,7 +27,7 @@ PICTURE := runs/$(BLOCK)_placed.png
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place early equiv check-constraints check-floorplan vt-mix picture ci clean FORCE
+.PHONY: all synth floorplan place early equiv check-constraints check-floorplan vt-mix picture ci test clean FORCE
 all: place
 
 # Synthesis
@@ -117,3 +117,10 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Checks of every landing: the sources, then the placed flow
+SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
+test:
+	@echo "test: sign-off checks of the sources ($(SOURCE_CHECKS))"
+	@signoff run signoff/$(BLOCK).toml --only $(SOURCE_CHECKS) -j $(THREADS) --out build/signoff/$(BLOCK)-sources
+	@$(MAKE) --no-print-directory ci

@@ -318,3 +318,77 @@ configuration registers     fabric to core held data, loaded after the
 host request                fabric to core four-phase handshake, held data
 host response               core to fabric held data of the same handshake
 ==========================  =============  ===============================
+
+Floorplan
+---------
+
+The die is a rectangle of 1.25:1, wider east-west, with the sample pins on
+the west edge and the result port on the east edge, so data flows from west
+to east.
+
+=====================  ===============================================
+region                 contents
+=====================  ===============================================
+north edge, west 60%   chain A banks A0 (MY), A1 (R0), A2 (MY), A3 (R0),
+                       so each pair faces one pin channel
+south edge, west 60%   chain B banks, mirrored about the centre line
+west strip             port registers and derotators beside the pins
+middle band, west      tracker, on the centre line
+middle band            search lanes, chain A squarers north, chain B south
+east centre            control, CORDIC, angle map, result register
+north-east             AHB slave, configuration, synchronizers, clock pins
+south edge, east       scan ports
+=====================  ===============================================
+
+The banks keep a halo of 1.5 um. The pin channel between the two banks of
+a pair carries a soft placement blockage, except for an 8 um mouth at its
+inner end where the pair's adders sit, because logic placed deep in the
+channel crowded the routes to the bank pins.
+
+Core size
+~~~~~~~~~
+
+The core is sized so that the cells, taps and macros fill 52% of it after
+repair. The figures below are from the placement with four lanes (runs in
+``runs/lanes.rst``).
+
+==============================================  ==============
+item                                            area (um2)
+==============================================  ==============
+synthesized standard cells                      4,572.8
+scan flops (6,640 flops, 0.073 um2 each)        484.1
+repair growth at placement (2.7%)               136.5
+eight SRAMs (16.72 x 42.0 um each)              5,617.9
+total to place                                  10,811.3
+core at 52% less 0.44% for taps                 20,981
+==============================================  ==============
+
+This gives a core of 161.9 x 129.6 um. The clock tree, hold buffers and
+routing repair are not yet in these figures, so the outline is fixed at RTL
+freeze from the first routed pass.
+
+Timing budgets
+--------------
+
+Every core path has 1000 ps less 30 ps of setup uncertainty, with 5% of
+on-chip variation applied early and late to cells and wires. The SRAM has
+only a typical view, so its clock-to-output (218 ps) and setup (50 ps) are
+derated by 10%, to 240 ps and 55 ps.
+
+==========================  ===================================================
+path                        budget
+==========================  ===================================================
+bank read to sum register   240 ps clock-to-output, wire, the 24-bit saturating
+                            add and the register setup, in one cycle
+sum register to bank write  wire to the bank input and 55 ps of setup
+sample port                 400 ps outside the block, 600 ps inside to the port
+                            register
+result port                 500 ps outside the block, each way
+AHB-Lite                    2.25 ns outside each way, on the 5 ns fabric clock
+clock tree                  insertion at most 350 ps, skew at most 80 ps
+==========================  ===================================================
+
+Port budgets count from the mean clock arrival at the block's registers.
+Paths between the two clocks are bounded by a maximum delay of one period of
+the faster clock, because every such path ends in a synchronizer or holds
+its data for the handshake.

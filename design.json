@@ -58,9 +58,11 @@
       "+test=start_freq",
       "+test=drift",
       "+test=edges",
+      "+test=directed",
       "+test=short",
       "+test=config",
       "+test=cir_states",
+      "+test=aborts",
       "+test=ready_sweep",
       "+test=core_reset",
       "+test=fab_reset"

@@ -23,7 +23,8 @@ are named as in the testbench description (``+test=NAME``).
      - Bank clock pins are never gated. An idle bank is held with its chip
        enable low, and only the sample and sum registers are gated.
      - ``workload`` (results against the model), ``cir_states`` (CIR read
-       after RESULT and in every state)
+       after RESULT and in every state), ``aborts`` (CIR read right after
+       an abort in every state)
    * - 2. Enable was part of the locked configuration, so writing 0 to it
        was refused. After a fabric reset the loaded flag stayed set and the
        core kept the old calibration.
@@ -39,7 +40,9 @@ are named as in the testbench description (``+test=NAME``).
      - high
      - Each domain's synchronized reset is ORed into every gate enable of
        that domain. Enable, loaded and valid bits use ungated clocks.
-     - four-state reset simulation, ``core_reset``, ``fab_reset``
+     - ``make xcheck`` (four-state run from an unknown state, both release
+       orders, each reset alone), ``core_reset`` (including a reset pulse
+       shorter than a cycle), ``fab_reset``
    * - 4. In symbol 0 the write ignored the old sum but the tracker's
        cross product used it, about 64 times a real value after a long
        preamble and unknown after power-up.
@@ -71,14 +74,18 @@ are named as in the testbench description (``+test=NAME``).
        taps after the noise window. With no crossing the peak tap is used
        and flagged.
      - ``edges`` (crossings at j_peak - 63 and j_peak - 64, wrapping
-       window, noise only, N = 0 and N = 8, equal maxima)
+       window, noise only, N = 0 and N = 8, equal maxima), ``directed``
+       (peak in each search lane with the leading edge at every offset
+       from j_peak to j_peak - 63)
    * - 8. After a core reset alone with enable set, an ``rx_valid`` rise in
        the cycle of the shadow load started with a start frequency of 0.
      - medium
      - A preamble is accepted only when the core is ready: enabled, shadows
        loaded and tracker preloaded. An earlier rise is dropped and counted.
      - ``ready_sweep`` (rise in each of the first 48 cycles after the
-       enable write and 38 after core reset release)
+       enable write and 38 after core reset release), ``core_reset``
+       (one-sample preambles at the first three edges after a core reset
+       while disabled, of which only the third is counted)
    * - 9. An outline sized from synthesized area misses scan flops, taps,
        hold buffers, repair and the clock tree, so routed utilization comes
        out at 58 to 62% against 52%.
@@ -105,7 +112,8 @@ are named as in the testbench description (``+test=NAME``).
      - The interface description states that address phases are taken from
        the third edge after release, and the integration notes require the
        bus master's reset to be released no earlier.
-     - ``fab_reset`` (a transfer at the first edge the slave takes)
+     - ``fab_reset`` (a write offered at the second edge is ignored, and a
+       transfer at the first edge the slave takes)
    * - 13. The kit's SRAM model ORs a write into the old word and drives
        unknown data while the chip enable is low.
      - medium
@@ -119,7 +127,8 @@ are named as in the testbench description (``+test=NAME``).
      - None in the design, because the widths are fixed by the
        requirements. The saturation run is kept out of the sign-off runs
        and run by ``make test-long``.
-     - ``saturation`` (11,720 symbols, both chains saturate)
+     - ``saturation`` (two preambles of 11,720 symbols, chain A saturating
+       alone, then chain B alone), run by ``make test-long``
    * - 15. A decision adds its error to the frequency word in force during
        its own symbol, so decisions after even and odd symbols build on
        separate words, and the loop gain grows with the accumulated sum.
@@ -127,7 +136,9 @@ are named as in the testbench description (``+test=NAME``).
      - medium
      - None in the design, because the loop is specified so. The reset gain
        shift is 20, and the specification states which word is used.
-     - ``drift``, ``config`` (frequency word against the model)
+     - ``drift``, ``config``, ``directed`` (case ``loop_limits``: G = 0,
+       the error past both 21-bit limits and the frequency word clamped
+       both ways)
    * - 16. With an 8-symbol preamble the noise floor of the truncated
        powers is 1 or 2, so noise taps can cross a threshold of 4 to 8 and
        the leading edge can land on noise.

@@ -6,8 +6,8 @@ import sys
 
 import numpy as np
 
-from pdoa_model import (TAPS, HALF_TAPS, SUM_MAX, SUM_MIN, Config, Core, Samples,
-                        check_case, summary_lines)
+from pdoa_model import (TAPS, HALF_TAPS, SUM_MAX, SUM_MIN, CORDIC_ANGLES, Config, Core, Samples,
+                        check_case, cordic_phase, summary_lines)
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 PULSE_WIDTH = 0.6
@@ -70,6 +70,88 @@ def designed_block(taps, baseline=None, noise_taps=()):
     for tap, values in taps.items():
         block[tap] = values
     return block
+
+
+# Designed values at phase 0 (start frequency 0, cosine 511, sine 0)
+
+def derotated(value):
+    return (value * 511 + 64) >> 7
+
+
+def sample_for_level(level, symbols):
+    """Sample whose sum over the symbols has bits 23:8 equal to level."""
+    for value in range(-128, 128):
+        if (symbols * derotated(value)) >> 8 == level:
+            return value
+    raise SystemExit(f"no sample gives level {level} over {symbols} symbols")
+
+
+def samples_for_sum(total, symbols, limit=126):
+    """Samples, one a symbol, whose derotated values add up to total."""
+    pairs = {}
+    for first in range(-limit, limit + 1):
+        for second in range(-limit, limit + 1):
+            pairs.setdefault(derotated(first) + derotated(second), (first, second))
+    base = round(total / symbols * 128 / 511)
+    for step in range(0, 2 * limit):
+        for value in (base + step, base - step):
+            if abs(value) > limit:
+                continue
+            rest = total - (symbols - 2) * derotated(value)
+            if rest in pairs:
+                return [value] * (symbols - 2) + list(pairs[rest])
+    raise SystemExit(f"no samples give a sum of {total} over {symbols} symbols")
+
+
+def levels_for_power(power, symbols, chain_a_limit):
+    """Four levels (A I, A Q, B I, B Q) whose squares add up to power, chain A small."""
+    low, high = sample_for_level_range(symbols)
+    largest = max(-low, high)
+    chain_a_limit = min(chain_a_limit, high)
+
+    def signed_level(magnitude):
+        return magnitude if magnitude <= high else -magnitude
+
+    for a_i in range(0, chain_a_limit + 1):
+        for a_q in range(0, a_i + 1):
+            rest = power - a_i * a_i - a_q * a_q
+            for b_i in range(largest, -1, -1):
+                b_q_square = rest - b_i * b_i
+                if b_q_square < 0:
+                    continue
+                b_q = int(round(b_q_square ** 0.5))
+                if b_q * b_q == b_q_square and b_q <= b_i:
+                    return tuple(signed_level(level) for level in (a_i, a_q, b_i, b_q))
+    raise SystemExit(f"no levels give a power of {power}")
+
+
+def sample_for_level_range(symbols):
+    levels = [(symbols * derotated(value)) >> 8 for value in range(-128, 128)]
+    return min(levels), max(levels)
+
+
+def cordic_turned(i, q, flipped):
+    """Vectoring CORDIC of arrays, with the x update of one iteration taking the other sign."""
+    width = 26
+    modulus = 1 << width
+
+    def wrap(value):
+        value = value % modulus
+        return np.where(value >= modulus // 2, value - modulus, value)
+
+    x, y = wrap(i), wrap(q)
+    negative = x < 0
+    x = np.where(negative, wrap(-x), x)
+    y = np.where(negative, wrap(-y), y)
+    z = np.where(negative, 32768, 0)
+    for step, angle in enumerate(CORDIC_ANGLES):
+        positive = y >= 0
+        x_positive = ~positive if step == flipped else positive
+        next_x = np.where(x_positive, x + (y >> step), x - (y >> step))
+        next_y = np.where(positive, y - (x >> step), y + (x >> step))
+        z = np.where(positive, z + angle, z - angle) % 65536
+        x, y = wrap(next_x), wrap(next_y)
+    return z
 
 
 def per_sample(frequency_word):
@@ -213,21 +295,35 @@ def case_saturation(directory):
     block = synthesize(rng, TAPS, paths, pdoa=0.25, carrier=per_sample(config.start_freq),
                        noise=3.0)
 
-    # Put taps 16 and 17 on the corners of the 8-bit range. At one eighth of a turn tap 17
-    # adds -722 to chain A's I every symbol, and tap 16 keeps the tracker on the target.
-    block[16] = (-128, -128, 127, -128)
-    block[17] = (-128, -128, 127, -128)
-    notes = [f"0: {describe(paths, 0.25, config.start_freq, 3.0)}; taps 16 and 17 forced "
-             f"to (-128, -128) in chain A and (127, -128) in chain B; one symbol repeated"]
-    core, results = write_case(directory, "saturation", config,
-                               [Samples(block, symbols * TAPS)], notes)
-    result = results[0]
-    require(result.saturated, "no saturation")
-    for chain, label in ((0, "A"), (2, "B")):
-        clipped = np.isin(core.cir[chain:chain + 2], (SUM_MAX, SUM_MIN))
-        require(np.any(clipped), f"chain {label} never saturates")
-        print(f"  chain {label} saturated taps: {sorted(set(np.nonzero(clipped)[1].tolist()))}")
-    require(not result.slips, "saturation case must not slip")
+    # Put taps 16 and 17 on the corners of the 8-bit range in one chain at a time. At one
+    # eighth of a turn tap 17 adds about -720 to a component every symbol, and tap 16 keeps
+    # the tracker on the target.
+    corners = {"A": [(-128, -128, 100, -100), (-128, -128, 100, -100)],
+               "B": [(-100, -100, 127, -128), (-100, -100, 127, -128)]}
+    preambles = []
+    notes = []
+    for chain, (tap_16, tap_17) in corners.items():
+        designed = block.copy()
+        designed[16] = tap_16
+        designed[17] = tap_17
+        preambles.append(Samples(designed, symbols * TAPS))
+        notes.append(f"{len(notes)}: {describe(paths, 0.25, config.start_freq, 3.0)}; taps 16 and 17 "
+                     f"forced to {tap_16}; one symbol repeated, chain {chain} saturates alone")
+    _, results = write_case(directory, "saturation", config, preambles, notes)
+
+    # check that each chain saturates alone
+    for preamble, (chain, result) in zip(preambles, zip(corners, results)):
+        require(result.saturated, f"no saturation in the chain {chain} preamble")
+        require(not result.slips, "saturation case must not slip")
+        core = Core(config)
+        core.run(preamble)
+        for first, label in ((0, "A"), (2, "B")):
+            clipped = np.isin(core.cir[first:first + 2], (SUM_MAX, SUM_MIN))
+            require(np.any(clipped) == (label == chain),
+                    f"chain {label} {'must' if label == chain else 'must not'} saturate "
+                    f"in the chain {chain} preamble")
+            if label == chain:
+                print(f"  chain {label} saturated taps: {sorted(set(np.nonzero(clipped)[1].tolist()))}")
 
 
 def case_short(directory):
@@ -420,6 +516,157 @@ def case_config(directory):
     require(32767 in angles and -32768 in angles, "angle map must clamp both ways")
 
 
+def case_lanes(directory):
+    config = Config()
+    period = TAPS // 8
+    peak = (-128, -128, -128, -128)
+    crossing = (127, 0, 0, 0)
+    preambles = []
+    notes = []
+    expected = []
+
+    # The block repeats every 127 taps, so the first copy after the noise window holds the peak.
+    def first_index(position):
+        indices = [(position + period * copy - config.window_start) % TAPS for copy in range(8)]
+        return min(index for index in indices if index >= 1 << config.window_size)
+
+    # put the peak in each lane, the leading edge at every offset
+    for lane in range(4):
+        position = next(position for position in range(period)
+                        if 128 <= first_index(position) < 191 and first_index(position) % 4 == lane)
+        peak_index = first_index(position)
+        for offset in range(64):
+            block = np.zeros((period, 4), dtype=np.int64)
+            block[position] = peak
+            block[(position - 64) % period] = crossing
+            if offset >= 1:
+                block[(position - offset) % period] = crossing
+            if offset >= 2:
+                block[(position - offset + offset // 2) % period] = crossing
+            preambles.append(Samples(block, TAPS))
+            expected.append(((config.window_start + peak_index) % TAPS,
+                             (config.window_start + peak_index - offset) % TAPS))
+            notes.append(f"{len(notes)}: peak at j = {peak_index} (lane {lane}), leading edge at "
+                         f"j_peak - {offset}, a crossing at j_peak - 64")
+
+    _, results = write_case(directory, "lanes", config, preambles, notes)
+    for result, (peak_tap, lead_tap) in zip(results, expected):
+        require(result.peak_tap == peak_tap and result.lead_tap == lead_tap and not result.no_edge,
+                f"peak {peak_tap} and lead {lead_tap} expected, got {result.peak_tap} and {result.lead_tap}")
+
+
+def case_powers(directory):
+    # The noise window holds the tracker's tap alone, so the threshold is fixed.
+    config = Config(window_start=0, window_size=6)
+    tracker = (127, 127, 0, 0)
+    preambles = []
+    notes = []
+    expected = []
+
+    def add(symbols, first, first_power, second, second_power):
+        levels = [levels_for_power(power, symbols, 40) for power in (first_power, second_power)]
+        values = [tuple(sample_for_level(level, symbols) for level in tap) for tap in levels]
+        taps = {16: tracker, first: values[0], second: values[1]}
+        preambles.append(Samples(designed_block(taps), symbols * TAPS))
+        peak = first if first_power >= second_power else second
+        expected.append((peak, max(first_power, second_power)))
+        notes.append(f"{len(notes)}: {symbols} symbols, power {first_power} at tap {first} "
+                     f"(lane {first % 4}), {second_power} at tap {second} (lane {second % 4})")
+
+    # 2^b against 2^b - 1 in different cycles, both orders, and a tie
+    for bit in (5, 8, 11, 12, 13):
+        add(32, 200, 1 << bit, 300, (1 << bit) - 1)
+        add(32, 200, (1 << bit) - 1, 300, 1 << bit)
+    add(32, 200, 3000, 300, 3000)
+
+    # powers one apart and equal in every pair of lanes of one cycle
+    for first_lane in range(4):
+        for second_lane in range(first_lane + 1, 4):
+            add(1, 400 + first_lane, 4, 400 + second_lane, 5)
+            add(1, 400 + first_lane, 5, 400 + second_lane, 4)
+            add(1, 400 + first_lane, 5, 400 + second_lane, 5)
+
+    _, results = write_case(directory, "powers", config, preambles, notes)
+    for result, (peak_tap, power) in zip(results, expected):
+        require(result.peak_tap == peak_tap and result.peak_power == power,
+                f"peak {peak_tap} with power {power} expected, got {result.peak_tap} "
+                f"with {result.peak_power}")
+        require(not result.slips, "the tracker must not slip")
+
+
+def case_cordic(directory):
+    # The leading edge at tap 10 holds vectors whose phase turns on the x update of a late iteration.
+    symbols = 16
+    config = Config()
+    rng = np.random.default_rng(109)
+    vectors = []
+    for flipped in range(5, 13):
+        while True:
+            i = rng.integers(-8000, 8000, 1 << 18)
+            q = rng.integers(-8000, 8000, 1 << 18)
+            normal = cordic_turned(i, q, None)
+            differ = np.nonzero(normal != cordic_turned(i, q, flipped))[0]
+            if len(differ):
+                vectors.append((int(i[differ[0]]), int(q[differ[0]]), flipped))
+                break
+
+    preambles = []
+    notes = []
+    for number in range(0, len(vectors), 2):
+        chain_a, chain_b = vectors[number], vectors[number + 1]
+        columns = [samples_for_sum(total, symbols) for total in chain_a[:2] + chain_b[:2]]
+        block = np.zeros((symbols, TAPS, 4), dtype=np.int64)
+        block[:, 16] = (127, 127, 127, 127)
+        block[:, 10] = np.array(columns).T
+        preambles.append(Samples(block.reshape(-1, 4)))
+        notes.append(f"{len(notes)}: tap 10 sums to ({chain_a[0]}, {chain_a[1]}) in chain A and "
+                     f"({chain_b[0]}, {chain_b[1]}) in chain B, turning on iterations "
+                     f"{chain_a[2]} and {chain_b[2]}")
+
+    core, results = write_case(directory, "cordic", config, preambles, notes)
+    for number, result in enumerate(results):
+        chain_a, chain_b = vectors[2 * number], vectors[2 * number + 1]
+        require(result.peak_tap == 16 and result.lead_tap == 10 and not result.slips,
+                f"preamble {number}: lead at tap 10 and peak at tap 16 expected")
+        require(result.phase_a == cordic_phase(*chain_a[:2]) and result.phase_b == cordic_phase(*chain_b[:2]),
+                f"preamble {number}: phases of the designed vectors expected")
+
+
+def case_loop_limits(directory):
+    # With G = 0 the cross product is the error. Each symbol's sample at the target tap is
+    # turned so that its derotated value stands an eighth of a turn from the old sum,
+    # alternately ahead and behind, so the sum grows, the error passes both 21-bit limits
+    # and the word clamps both ways.
+    config = Config(gain_shift=0)
+    symbols = 16
+    tap = config.target_tap
+    block = np.zeros((symbols * TAPS, 4), dtype=np.int64)
+    for symbol in range(symbols):
+        if symbol == 0:
+            block[tap] = (127, 0, 127, 0)
+            continue
+        core = Core(config)
+        result = core.run(Samples(block[:symbol * TAPS]))
+        words = [config.start_freq] + [entry["next_freq"] for entry in result.symbols]
+        word = [words[max(0, k - 1)] for k in range(symbol + 1)]
+
+        # phase of the NCO at the target tap of this symbol
+        phase = word[0] * (TAPS - 1) + sum(word[k] * TAPS for k in range(1, symbol)) + word[symbol] * (tap + 1)
+        angle = 2 * np.pi * ((phase % (1 << 20)) >> 10) / 1024
+        old = complex(core.cir[0, tap], core.cir[1, tap])
+        turn = np.pi / 4 if symbol % 2 else -np.pi / 4
+        value = 127 * np.exp(1j * (np.angle(old) + turn + angle))
+        sample = [int(np.clip(np.rint(part), -128, 127)) for part in (value.real, value.imag)]
+        block[symbol * TAPS + tap] = sample + sample
+
+    notes = ["0: one tap at the target, turned an eighth of a turn from its old sum in every symbol"]
+    _, results = write_case(directory, "loop_limits", config, [Samples(block)], notes, trace=True)
+    errors = [entry["error"] for entry in results[0].symbols]
+    words = [entry["next_freq"] for entry in results[0].symbols]
+    require(max(errors) >= 1 << 20 and min(errors) < -(1 << 20), "the error must pass both 21-bit limits")
+    require(max(words) == (1 << 19) - 1 and min(words) == -(1 << 19), "the frequency word must clamp both ways")
+    require(not results[0].slips, "the tracker must not slip")
+
 CASES = {
     "workload": case_workload,
     "start_freq": case_start_freq,
@@ -432,6 +679,10 @@ CASES = {
     "edges_n0": case_edges_n0,
     "edges_n8": case_edges_n8,
     "config": case_config,
+    "lanes": case_lanes,
+    "powers": case_powers,
+    "cordic": case_cordic,
+    "loop_limits": case_loop_limits,
 }
 
 

@@ -399,6 +399,9 @@ module pdoa_tb;
   longint      fab_release_edge = 0;
   logic        bus_foreign = 1'b0;
   logic        foreign_ready = 1'b1;
+  bit          early_write = 1'b0;
+  logic [15:0] early_address = '0;
+  logic [31:0] early_data = '0;
   event        ahb_done_event;
   event        ahb_accept_event;
 
@@ -536,6 +539,12 @@ module pdoa_tb;
       foreign_ready = 1'b1;
       ahb_hwdata = $urandom();
       ahb_drive_idle(1'b1);
+      // Offer a planned write at the second edge after the release, which the slave must still ignore
+      if (early_write && fab_rst_n === 1'b1 && fab_cycle == fab_release_edge) begin
+        ahb_hsel = 1'b1;
+        ahb_haddr = early_address;
+        ahb_hwrite = 1'b1;
+      end
       return;
     end
 
@@ -550,6 +559,10 @@ module pdoa_tb;
     end
     if (data_ticket >= 0 && req_write[data_ticket % SLOTS]) ahb_hwdata = req_wdata[data_ticket % SLOTS];
     else ahb_hwdata = $urandom();
+    if (early_write && fab_cycle == fab_release_edge + 1) begin
+      ahb_hwdata = early_data;
+      early_write = 1'b0;
+    end
 
     // drive the address phase
     if (address_ticket < 0 && ahb_next < ahb_posted) begin
@@ -1084,6 +1097,8 @@ module pdoa_tb;
 
     static task core_reset_assert();
       core_rst_n = 1'b0;
+      previous_valid = 1'b0;
+      previous_ready = 1'b0;
       expect_kind = EXPECT_NONE;
       seq_next = 0;
       seq_known = 1'b0;
@@ -1104,6 +1119,14 @@ module pdoa_tb;
     static task core_reset_released();
       if (enable_bit) ready_at = core_cycle + 1 + READY_AFTER_RESET;
       ctrl_settle_fab = fab_cycle + 8;
+    endtask
+
+    // Pulse the core reset between two core edges, so that no edge sees the port low.
+    static task core_reset_pulse();
+      core_wait(1);
+      #(period_ns * 0.2) core_reset_assert();
+      #(period_ns * 0.4) core_rst_n = 1'b1;
+      core_reset_released();
     endtask
 
     static task fab_reset_assert();
@@ -1227,6 +1250,22 @@ module pdoa_tb;
         run_whole_case();
         cir_check_case(names[i]);
       end
+    endtask
+
+    static task run_directed();
+      watchdog_cycles = 4_000_000;
+      start_case("lanes");
+      run_whole_case();
+      cir_check_case("lanes");
+      switch_case("powers");
+      run_whole_case();
+      cir_check_case("powers");
+      switch_case("cordic");
+      run_whole_case();
+      cir_check_case("cordic");
+      switch_case("loop_limits");
+      run_whole_case();
+      cir_check_case("loop_limits");
     endtask
 
     // short preambles, overrun and backpressure
@@ -1638,6 +1677,92 @@ module pdoa_tb;
       status_idle_check("STATUS after the sweep");
     endtask
 
+    // Clear the enable at every stage of a one-symbol preamble, read the CIR right behind the write, and start again.
+    static task run_aborts();
+      int          p;
+      int          tap;
+      int          step;
+      int          dense_from;
+      int          dense_to;
+      int          shift;
+      int          write_edge;
+      int          tickets [2];
+      int          results_before;
+      int          aborted;
+      bit          offered_before;
+      longint      edge0;
+      longint      c0;
+      longint      seen_by;
+      logic [31:0] reference_word;
+      start_case("short");
+      watchdog_cycles = core_cycle + 3_000_000;
+      p = 2;
+      if (case_count[p] != TAPS) fail("short case: preamble 2 must be one symbol long");
+      run_case_preamble(p);
+      tap = case_peak[p];
+      read_expect(cir_address(1, tap, 1), RESP_OKAY, '0, '0, "reference CIR word");
+      reference_word = rsp_rdata[(ahb_posted - 1) % SLOTS];
+
+      // Step one cycle at a time from the end of the pass to the deadline, seven cycles elsewhere.
+      dense_from = TAPS / LANES - 10;
+      dense_to = DEADLINE + 10;
+      offered_before = 1'b0;
+      aborted = 0;
+      for (int d = -20; d <= dense_to; d += step) begin
+        step = (d >= dense_from) ? 1 : 7;
+
+        // Place the fall so that the core sees the enable drop about d cycles after it.
+        wait_ready();
+        fab_wait(1);
+        edge0 = fab_cycle;
+        c0 = core_cycle;
+        shift = (5 - ((1033 + d) % 5)) % 5;
+        write_edge = (1033 + d + shift) / 5 - 1;
+        last_outcome = 0;
+        results_before = results_taken;
+        fork
+          begin
+            core_wait_until(c0 + 19 + shift);
+            send_case(p, EXPECT_MAYBE);
+          end
+          begin
+            fab_wait_until(edge0 + write_edge - 1);
+            post_write(ADDR_CTRL, 32'h0, tickets[0]);
+            post_read(cir_address(1, tap, 1), tickets[1]);
+            check_response(tickets[0], RESP_OKAY, '0, '0, "CTRL write clearing enable");
+            ctrl_written(tickets[0], 1'b0);
+            check_response(tickets[1], RESP_EITHER, reference_word, '1, "CIR read right behind the abort");
+          end
+        join
+        seen_by = rsp_done_core[tickets[0] % SLOTS] + 4;
+        wait_result();
+
+        // A result may only rise before the core sees the enable drop, and must rise when the abort comes late.
+        if (results_taken != results_before) begin
+          if (last_take_cycle > seen_by)
+            fail($sformatf("result rose at cycle %0d, after the enable drop seen by cycle %0d", last_take_cycle, seen_by));
+          offered_before = 1'b1;
+        end else begin
+          if (offered_before) fail($sformatf("abort %0d cycles after the fall dropped the result, an earlier one did not", d));
+          if (seen_by < fall_cycle + DEADLINE - 4) aborted++;
+          else if (rsp_done_core[tickets[0] % SLOTS] > fall_cycle + DEADLINE)
+            fail($sformatf("no result although the enable dropped %0d cycles after the fall", seen_by - fall_cycle));
+        end
+
+        // read the CIR again once idle, then enable for the next preamble
+        ctrl_settle();
+        status_check(IDLE, 0, 0, $sformatf("STATUS after an abort %0d cycles after the fall", d));
+        read_expect(cir_address(1, tap, 1), RESP_OKAY, reference_word, '1, "CIR after the abort");
+        note($sformatf("enable cleared %0d cycles after the fall: CIR read right behind it %s, %s", d,
+                       response_name(rsp_error[tickets[1] % SLOTS]),
+                       (results_taken != results_before) ? "result taken" : "no result"));
+        ctrl_write(32'h1);
+      end
+      if (aborted == 0 || !offered_before) fail("the sweep did not reach both outcomes");
+      run_case_preamble(p);
+      run_case_preamble(3);
+    endtask
+
     // rx_valid rising early after the enable and after a core reset
 
     static task sweep_outcome(input int k, input string after, inout int phase);
@@ -1817,7 +1942,40 @@ module pdoa_tb;
       core_wait(2 * DEADLINE);
       learn_overrun(1, "STATUS after the early preamble");
       run_case_preamble(4);
+
+      // pulse the core reset for less than a cycle with a result waiting
+      note("core reset pulse shorter than a cycle while a result waits");
+      ready_mode = READY_LOW;
+      wait_ready();
+      send_case(3, EXPECT_DUE);
+      core_wait(DEADLINE + 20);
+      if (res_valid !== 1'b1) fail("result not offered");
+      core_reset_pulse();
+      core_wait(1);
+      if (res_valid !== 1'b0) fail("res_valid stayed high through the core reset pulse");
+      ready_mode = READY_HIGH;
+      core_wait(DEADLINE);
+      status_idle_check("STATUS after the core reset pulse");
       run_case_preamble(5);
+
+      // The reset ends at the second edge after the release, so only a sample at the third edge counts.
+      note("one-sample preambles at the first three edges after a core reset, while disabled");
+      ctrl_write(32'h0);
+      ctrl_settle();
+      generate_samples(1);
+      for (int k = 0; k < 3; k++) begin
+        core_reset_assert();
+        core_wait(6);
+        core_reset_release(first_edge);
+        core_wait_until(first_edge + k - 1);
+        send_generated(1, EXPECT_NONE);
+        if (rise_cycle != first_edge + k) fail("bench: sample not at the planned edge");
+        core_wait(40);
+        if (k == 2) overrun_count = 1;
+        status_check(IDLE, 0, 0, $sformatf("STATUS after a sample at edge %0d after the core reset", k + 1));
+      end
+      ctrl_write(32'h1);
+      run_case_preamble(6);
     endtask
 
     // fabric reset alone
@@ -1909,6 +2067,19 @@ module pdoa_tb;
       cfg_check_all();
       ctrl_settle();
 
+      // offer a write at the second edge after the release, which must be ignored
+      note("write offered at the second edge after a fabric reset");
+      fab_reset_assert();
+      fab_wait(4);
+      early_write = 1'b1;
+      early_address = cfg_address(3);
+      early_data = 32'h0000_1357;
+      fab_reset_release(first_edge);
+      fab_wait(4);
+      if (early_write) fail("bench: the write at the second edge was not offered");
+      cfg_check(3);
+      ctrl_settle();
+
       // reset the fabric with a result waiting
       note("fabric reset while a result waits");
       write_case_config();
@@ -1955,9 +2126,11 @@ module pdoa_tb;
       "drift": runs::run_drift();
       "saturation": runs::run_single_case("saturation");
       "edges": runs::run_edges();
+      "directed": runs::run_directed();
       "short": runs::run_short();
       "config": runs::run_config();
       "cir_states": runs::run_cir_states();
+      "aborts": runs::run_aborts();
       "ready_sweep": runs::run_ready_sweep();
       "core_reset": runs::run_core_reset();
       "fab_reset": runs::run_fab_reset();

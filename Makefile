@@ -8,6 +8,7 @@ export FLOW_HOME
 
 FLOW_SETUP := flow/$(BLOCK)/setup.tcl
 SDC_FUNC := constraints/$(BLOCK)_func.sdc
+SDC_SHIFT := constraints/$(BLOCK)_shift.sdc
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 # RTL sources, in the order of the design description
@@ -19,6 +20,9 @@ endif
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
 EQUIV_DIR := $(BUILD)/equiv
 NETLIST := $(SYNTH_DIR)/$(BLOCK).v
 PLACED_NETLIST := $(PLACE_DIR)/$(BLOCK).v
@@ -26,8 +30,10 @@ PLACED_DEF := $(PLACE_DIR)/$(BLOCK).def
 PICTURE := runs/$(BLOCK)_placed.png
 
 include tools/tools.mk
+include tools/sim.mk
+include tb/tb.mk
 
-.PHONY: all synth floorplan place early equiv check-constraints check-floorplan vt-mix picture ci test clean FORCE
+.PHONY: all synth floorplan place cts route final handoff clock-tree signoff routed-picture early equiv check-constraints check-floorplan vt-mix picture ci test clean FORCE
 all: place
 
 # Synthesis
@@ -51,14 +57,14 @@ synth: $(NETLIST)
 # 2 its rows and grid as well).
 define pnr_step
 $(5)/$(1).sha: $(4) FORCE
-	@scripts/stamp.sh $$@ $(4) $(FLOW_LIB) $(FLOW_SETUP) flow/$(BLOCK)/$(2).tcl $(SDC_FUNC) tools/tools.mk "$(TOOL_VERSIONS)" "threads $(THREADS)"
+	@scripts/stamp.sh $$@ $(4) $(FLOW_LIB) $(FLOW_SETUP) flow/$(BLOCK)/$(2).tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk "$(TOOL_VERSIONS)" "threads $(THREADS)"
 
 $(5)/$(1).odb: $(5)/$(1).sha
 	@echo "flow: $(1) from $(4)"
 	@FLOW_STEP=$(1) FLOW_SCRIPT=flow/$(BLOCK)/$(2).tcl FLOW_PART=$(3) FLOW_INPUT=$(4) \
-	  FLOW_DIR=$(5) FLOW_CHECK=$(6) FLOW_SETUP=$(FLOW_SETUP) FLOW_SDC=$(SDC_FUNC) \
+	  FLOW_DIR=$(5) FLOW_CHECK=$(6) FLOW_SETUP=$(FLOW_SETUP) FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) \
 	  $(PNR_RUN) > $(5)/$(1).log 2>&1 || { tail -30 $(5)/$(1).log; exit 1; }
-	@grep -E "^(flow|scan|floorplan|check): " $(5)/$(1).log
+	@grep -E "^(flow|scan|floorplan|check|cts|route|final): " $(5)/$(1).log
 endef
 
 $(eval $(call pnr_step,2_1_floorplan,floorplan,plan,$(NETLIST),$(FLOORPLAN_DIR),0))
@@ -76,6 +82,103 @@ $(PLACED_DEF): $(PLACE_DIR)/3_4_detail.odb
 	@echo "flow: placed layout in $@"
 
 place: $(PLACED_DEF)
+
+# Clock tree, routing and the final views
+
+$(eval $(call pnr_step,4_1_tree,cts,tree,$(PLACE_DIR)/3_4_detail.odb,$(CTS_DIR),2))
+$(eval $(call pnr_step,4_2_repair,cts,repair,$(CTS_DIR)/4_1_tree.odb,$(CTS_DIR),2))
+$(eval $(call pnr_step,5_1_global,route,global,$(CTS_DIR)/4_2_repair.odb,$(ROUTE_DIR),2))
+$(eval $(call pnr_step,5_2_detail,route,detail,$(ROUTE_DIR)/5_1_global.odb,$(ROUTE_DIR),2))
+
+cts: $(CTS_DIR)/4_2_repair.odb
+
+ROUTED_DEF := $(ROUTE_DIR)/$(BLOCK).def
+
+$(ROUTED_DEF): $(ROUTE_DIR)/5_2_detail.odb
+	@cp $(ROUTE_DIR)/5_2_detail.def $@
+	@echo "flow: routed layout in $@"
+
+route: $(ROUTED_DEF)
+
+$(eval $(call pnr_step,6_1_final,final,views,$(ROUTE_DIR)/5_2_detail.odb,$(FINAL_DIR),2))
+
+FINAL_DEF := $(FINAL_DIR)/$(BLOCK).def
+FINAL_GDS := $(FINAL_DIR)/$(BLOCK).gds
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+$(FINAL_DEF): $(FINAL_DIR)/6_1_final.odb
+	@cp $(FINAL_DIR)/6_1_final.def $@
+	@echo "final: layout, netlist and parasitics in $(FINAL_DIR)"
+
+# The SRAM has no layout in the kit, so it stays an empty cell
+$(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
+	@echo "final: streaming $(FINAL_DEF) to $@"
+	@python3 scripts/gds_merge.py --def $(FINAL_DEF) --top $(BLOCK) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LAYOUT_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram_.*' --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@grep -E "^gds: (wrote|FAIL)" $(FINAL_DIR)/gds.log
+
+final: $(ROUTED_DEF) $(FINAL_DEF) $(FINAL_GDS)
+
+# Hand-off views
+# Each timing view is written in a session of its own corner, from a copy
+# of the functional constraints without driving cells.
+VIEW_CORNERS := slow typical fast
+VIEW_SDC := $(FINAL_DIR)/$(BLOCK)_views.sdc
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(BLOCK)_$(corner).lib)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(BLOCK)_$(corner).spef)
+VT_REPORT := $(FINAL_DIR)/vt_leakage.rpt
+
+$(VIEW_SDC): $(SDC_FUNC)
+	@mkdir -p $(FINAL_DIR)
+	@grep -v "^set_driving_cell" $< > $@
+
+$(FINAL_DIR)/$(BLOCK)_%.lib: $(FINAL_DEF) $(VIEW_SDC) flow/$(BLOCK)/final.tcl
+	@echo "final: timing view at the $* corner"
+	@FLOW_STEP=7_$*_view FLOW_SCRIPT=flow/$(BLOCK)/final.tcl FLOW_PART=model FLOW_CORNER=$* \
+	  FLOW_INPUT=$(FINAL_DIR)/6_1_final.odb FLOW_DIR=$(FINAL_DIR) FLOW_CHECK=0 FLOW_SETUP=$(FLOW_SETUP) \
+	  FLOW_SDC=$(VIEW_SDC) $(PNR_RUN) > $(FINAL_DIR)/7_$*_view.log 2>&1 || { tail -30 $(FINAL_DIR)/7_$*_view.log; exit 1; }
+	@rm -f $(FINAL_DIR)/7_$*_view.odb $(FINAL_DIR)/7_$*_view.def
+
+# The kit has one set of extraction rules, so every corner gets the same wires
+$(FINAL_DIR)/$(BLOCK)_%.spef: $(FINAL_DEF)
+	@cp $(FINAL_DIR)/$(BLOCK).spef $@
+
+$(VT_REPORT): $(FINAL_DEF) $(FINAL_DIR)/$(BLOCK)_typical.lib scripts/vt_mix.py
+	@python3 scripts/vt_mix.py $(FINAL_DIR)/$(BLOCK).v $(FINAL_DEF) > $@; \
+	  status=$$?; echo >> $@; grep -E "^(Group|Total|-)|^Sequential|^Combinational|^Clock|^Macro" $(FINAL_DIR)/power_typical.rpt >> $@; \
+	  cat $@; exit $$status
+
+handoff: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VT_REPORT)
+	@ls -l $(FINAL_GDS) $(FINAL_DIR)/$(BLOCK).lef $(VIEW_LIBS) $(FINAL_DIR)/$(BLOCK).v $(VIEW_SPEFS) $(VT_REPORT) constraints/$(BLOCK)_*.sdc
+
+# Clock insertion and skew of the routed design at each corner
+# CLOCK_MAX_SKEW=20 shows the check failing.
+CLOCK_MAX_INSERTION ?= 350
+CLOCK_MAX_SKEW ?= 80
+
+clock-tree: $(FINAL_DEF)
+	@failed=0; for corner in $(VIEW_CORNERS); do \
+	  FLOW_SETUP=$(FLOW_SETUP) CLOCK_CORNER=$$corner CLOCK_NAME=core_clk CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
+	    CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=$(SDC_FUNC) CLOCK_SPEF=$(FINAL_DIR)/$(BLOCK).spef \
+	    openroad -no_splash -exit scripts/clock_tree.tcl > $(FINAL_DIR)/clock_tree_$$corner.log 2>&1 || failed=1; \
+	  grep "^clock-tree:" $(FINAL_DIR)/clock_tree_$$corner.log; \
+	done; exit $$failed
+
+# Sign-off from a clean checkout: the whole flow, the command and the
+# project's own checks of the routed design
+signoff:
+	@$(MAKE) --no-print-directory final THREADS=$(THREADS)
+	@status=0; \
+	  $(MAKE) --no-print-directory -k vt-mix clock-tree xcheck latency test-long THREADS=$(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
+	  $(MAKE) --no-print-directory scan-sim NETLIST_SCAN=$(FINAL_DIR)/$(BLOCK).v || status=1; \
+	  signoff run signoff/$(BLOCK).toml -j 4 || status=1; \
+	  echo "signoff: own checks and sign-off command finished with status $$status"; exit $$status
 
 # Checks of the placed design
 
@@ -99,19 +202,32 @@ check-floorplan: $(CHECK_DEF)
 	@python3 scripts/check_floorplan.py --def $(CHECK_DEF) --setup $(FLOW_SETUP)
 
 vt-mix: $(PLACED_DEF)
-	@python3 scripts/vt_mix.py $(NETLIST) $(wildcard $(FLOORPLAN_DIR)/*.def) $(wildcard $(PLACE_DIR)/3_*.def)
+	@python3 scripts/vt_mix.py $(NETLIST) $(wildcard $(FLOORPLAN_DIR)/*.def) $(wildcard $(PLACE_DIR)/3_*.def) \
+	  $(wildcard $(CTS_DIR)/4_*.def $(ROUTE_DIR)/5_*.def $(FINAL_DIR)/6_*.def)
+
+ROUTED_PICTURE := runs/$(BLOCK)_routed.png
 
 picture: $(PICTURE)
+
+routed-picture: $(ROUTED_PICTURE)
 
 $(PICTURE): $(PLACED_DEF) scripts/picture.tcl
 	@echo "picture: $(PLACED_DEF) to $@"
 	@mkdir -p runs
 	@PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$@ FLOW_SETUP=$(FLOW_SETUP) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+	@convert $@ -resize 480x -colors 64 $@
+	@echo "picture: done"
+
+$(ROUTED_PICTURE): $(FINAL_DEF) scripts/picture.tcl
+	@echo "picture: $(FINAL_DEF) to $@"
+	@PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ FLOW_SETUP=$(FLOW_SETUP) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	@convert $@ -resize 480x -colors 64 $@
 	@echo "picture: done"
 
 # The checks of every landing, after the placed flow
-ci: check-constraints check-floorplan vt-mix early equiv
+ci: check-constraints check-floorplan vt-mix scan-sim early equiv
 
 clean:
 	rm -rf $(BUILD)
@@ -123,4 +239,5 @@ SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 test:
 	@echo "test: sign-off checks of the sources ($(SOURCE_CHECKS))"
 	@signoff run signoff/$(BLOCK).toml --only $(SOURCE_CHECKS) -j $(THREADS) --out build/signoff/$(BLOCK)-sources
+	@$(MAKE) --no-print-directory xcheck latency
 	@$(MAKE) --no-print-directory ci

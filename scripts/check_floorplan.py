@@ -207,8 +207,10 @@ def check_macros(check, layout):
     north = [banks[("a", bank)][1] for bank in range(4)]
     south = [banks[("b", bank)][1] for bank in range(4)]
     height = round(size[1] * layout.units)
-    check.item(all(component["y"] + height == top for component in north), "chain A banks touch the north edge of the core")
-    check.item(all(component["y"] == bottom for component in south), "chain B banks touch the south edge of the core")
+    # Allow one M4 pitch, because each bank row is moved onto the M4 tracks for pin access
+    track = round(0.048 * layout.units)
+    check.item(all(0 <= top - (component["y"] + height) <= track for component in north), "chain A banks lie on the north edge of the core, within one M4 pitch")
+    check.item(all(0 <= component["y"] - bottom <= track for component in south), "chain B banks lie on the south edge of the core, within one M4 pitch")
     check.item(all(north[bank]["x"] < north[bank + 1]["x"] for bank in range(3)), "chain A banks run west to east in order")
     check.item(all(north[bank]["x"] == south[bank]["x"] for bank in range(4)), "chain B banks mirror chain A's about the centre line")
     span = layout.um(north[3]["x"] + round(size[0] * layout.units) - left) / layout.um(right - left)

@@ -38,6 +38,15 @@ proc flow_check_placed {step legal} {
   set report $::env(FLOW_DIR)/$step.unconstrained.rpt
   check_setup -verbose -unconstrained_endpoints > $report
   set expected [check_scan_port_loads]
+
+  # Leave out inputs that drive nothing, which the timer lists once their
+  # delays count from a register's clock pin
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+      lappend expected [$bterm getName]
+    }
+  }
   set unexpected {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
@@ -46,7 +55,7 @@ proc flow_check_placed {step legal} {
     }
   }
   close $file
-  puts "check: [llength $unexpected] unconstrained endpoints beside the [llength $expected] scan inputs that the scan_in false paths cut"
+  puts "check: [llength $unexpected] unconstrained endpoints beside the [llength $expected] scan inputs and unread ports"
   if {[llength $unexpected]} {
     puts "check: unconstrained [lrange $unexpected 0 9]"
     incr faults

@@ -176,7 +176,7 @@ proc scan_buffer_tree {port master fanout} {
       set x [expr {round([tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 0}]] / [llength $cluster])}]
       set y [expr {round([tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / [llength $cluster])}]
       set inst [odb::dbInst_create $block $buffer ${port}_tree_${level}_$count]
-      set net [odb::dbNet_create $block ${port}_tree_${level}_$count]
+      set net [odb::dbNet_create $block ${port}_tree_net_${level}_$count]
       foreach sink $cluster {
         set iterm [lindex $sink 2]
         $iterm disconnect
@@ -331,7 +331,7 @@ proc scan_stitch {chains domains strip not_last lockup_master report} {
         set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_$position"]
         [$latch findITerm D] connect $net
         [$latch findITerm CLK] connect [[$pinst findITerm CLK] getNet]
-        set net [odb::dbNet_create $block "scan_lockup_${chain}_$position"]
+        set net [odb::dbNet_create $block "scan_lockup_net_${chain}_$position"]
         [$latch findITerm Q] connect $net
         $latch setLocation [flow_dbu [expr {($x + $px) / 2}]] [flow_dbu [expr {($y + $py) / 2}]]
         $latch setPlacementStatus PLACED

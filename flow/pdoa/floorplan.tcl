@@ -76,14 +76,30 @@ foreach bank {0 1 2 3} {
   dict set bank_left $bank $x
   set x [expr {$x + $macro_width + ($bank == 1 ? 2 * $halo : $channel)}]
 }
-set row_a_bottom [expr {$core_top - $macro_height}]
-set row_b_top [expr {$core_bottom + $macro_height}]
+
+# Put each row's pins on the M4 tracks
+# The banks' pins lie at one end of their edge, so a row flush with the
+# core's edge can leave them half a track off the tracks, where the router
+# finds no access. Each row moves inward by less than a track pitch.
+set tracks [$block_db findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+lassign [$tracks getGridPatternY 0] track_origin track_count track_pitch
+set pin_box [[lindex [[[$inst getMaster] findMTerm clk] getMPins] 0] getBBox]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set height_dbu [[$inst getMaster] getHeight]
+set top_dbu [expr {[flow_dbu $core_top] - $height_dbu}]
+set bottom_dbu [flow_dbu $core_bottom]
+set row_a_bottom [flow_um [expr {$top_dbu - ($top_dbu + $pin_offset - $track_origin) % $track_pitch}]]
+set row_b_bottom [flow_um [expr {$bottom_dbu + ($track_origin - $bottom_dbu - $height_dbu + $pin_offset) % $track_pitch}]]
+set row_b_top [expr {$row_b_bottom + $macro_height}]
+puts [format "floorplan: bank rows at %.3f and %.3f um, %.3f and %.3f um inside the core" \
+  $row_a_bottom $row_b_bottom [expr {$core_top - $macro_height - $row_a_bottom}] [expr {$row_b_bottom - $core_bottom}]]
+
 foreach bank {0 1 2 3} {
   set left [dict get $bank_left $bank]
   place_macro -macro_name [[dict get $banks a $bank] getName] \
     -location [list $left $row_a_bottom] -orientation [dict get $orient_a $bank] -exact
   place_macro -macro_name [[dict get $banks b $bank] getName] \
-    -location [list $left $core_bottom] -orientation [dict get $orient_b $bank] -exact
+    -location [list $left $row_b_bottom] -orientation [dict get $orient_b $bank] -exact
 }
 set macro_right [expr {[dict get $bank_left 3] + $macro_width}]
 puts [format "floorplan: banks span %.2f um, %.1f%% of the core width, with channels of %.2f um" \

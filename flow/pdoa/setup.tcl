@@ -57,12 +57,13 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # Outline
-# Repairs at placement grew the cells by 2.7% on the trial run, and the
-# taps took 0.44% of the core.
+# From the scan netlist to the routed design, repairs, the clock tree and
+# the hold buffers grew the cells by 5.5% on the trial run, and the taps
+# took 0.44% of the core.
 set core_aspect 0.8
 set core_margin 2.16
 set target_utilization 0.52
-set placement_growth 1.027
+set placement_growth 1.055
 set tap_share 0.0044
 
 # Placement

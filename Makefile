@@ -177,7 +177,7 @@ signoff:
 	  $(MAKE) --no-print-directory -k vt-mix clock-tree xcheck latency test-long THREADS=$(THREADS) || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	  $(MAKE) --no-print-directory scan-sim NETLIST_SCAN=$(FINAL_DIR)/$(BLOCK).v || status=1; \
-	  signoff run signoff/$(BLOCK).toml -j 4 || status=1; \
+	  signoff run signoff/$(BLOCK).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	  echo "signoff: own checks and sign-off command finished with status $$status"; exit $$status
 
 # Checks of the placed design

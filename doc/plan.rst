@@ -345,27 +345,77 @@ a pair carries a soft placement blockage, except for an 8 um mouth at its
 inner end where the pair's adders sit, because logic placed deep in the
 channel crowded the routes to the bank pins.
 
-Core size
-~~~~~~~~~
+Outline
+~~~~~~~
 
-The core is sized so that the cells, taps and macros fill 52% of it after
-repair. The figures below are from the placement with four lanes (runs in
-``runs/lanes.rst``).
+The outline was fixed at RTL freeze from the first routed pass, so that
+the cells, taps and macros fill 52% of the core on the routed design. The
+growth from the scan netlist to the routed design (clock tree, hold
+buffers at the fast corner, repair after global routing) was measured at
+5.5% on that pass (``runs/utilization.rst``).
 
 ==============================================  ==============
 item                                            area (um2)
 ==============================================  ==============
 synthesized standard cells                      4,572.8
 scan flops (6,640 flops, 0.073 um2 each)        484.1
-repair growth at placement (2.7%)               136.5
+growth to the routed design (5.5%)              278.1
 eight SRAMs (16.72 x 42.0 um each)              5,617.9
-total to place                                  10,811.3
-core at 52% less 0.44% for taps                 20,981
+total to place                                  10,952.9
+core at 52% less 0.44% for taps                 21,253
 ==============================================  ==============
 
-This gives a core of 161.9 x 129.6 um. The clock tree, hold buffers and
-routing repair are not yet in these figures, so the outline is fixed at RTL
-freeze from the first routed pass.
+======  ======================  =============
+item    size                    area
+======  ======================  =============
+core    162.97 x 130.41 um      21,253 um2
+die     167.29 x 134.73 um      22,539 um2
+======  ======================  =============
+
+The core keeps the 1.25:1 aspect ratio, and the die adds a 2.16 um ring
+for the supply straps. The routed design fills 52.1% of the core. Each
+bank row is placed on the M4 routing tracks, within 0.05 um of its core
+edge, because a row flush with the edge put the bank pins half a track off
+the grid and left them without access. The banks span 97.7 um, 60% of the
+core width, with pin channels of 13.9 um.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the north-east corner. A BUFx16f at the pin drives
+one double-width trunk wire south to the centre line and west along it to
+a second BUFx16f at the east end of the bank rows (101.9, 67.4 um). The
+tree is built from there with LVT buffers only and a skew bound of 30 ps.
+The SRAM clock pins are taken off the net before the tree is built. Each
+then gets a BUFx6f fed from the tree net that brings its arrival nearest
+the registers' mean, because the tree builder otherwise puts the macros
+on a tree of their own that arrives far earlier than the registers.
+``fab_clk`` has its own tree, with four buffers at its root that bring its
+arrival to that of ``core_clk``, so that the two trees are balanced for
+scan shift, where one tester clock drives both.
+
+==========  ===============  ==========
+corner      insertion (ps)   skew (ps)
+==========  ===============  ==========
+SS          218.9            23.7
+TT          163.4            17.3
+FF          132.8            13.6
+==========  ===============  ==========
+
+These figures are from ``make clock-tree`` on the routed design of commit
+0bccece, over every register and SRAM clock pin of ``core_clk``. The
+limits are 350 ps and 80 ps.
+
+Power grid
+~~~~~~~~~~
+
+Signals use M1 to M7. The grid runs rails on M1 and M2, straps on M5 and
+M6 at a 5.4 um pitch, 0.544 um straps on M7 at 10.8 um, and 1.6 um straps
+on M8 and M9 at 21.6 um. Each bank's M4 supply bars join the M5 straps
+that cross it. The
+block's supply pins lie on M9. The static drop was computed from 12 feed
+points a rail on M9, in a checkerboard of 43.2 um (the bump pattern that
+the chip grid is assumed to provide), with 1.0 mW counted for each SRAM.
 
 Timing budgets
 --------------

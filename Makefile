@@ -180,6 +180,61 @@ signoff:
 	  signoff run signoff/$(BLOCK).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	  echo "signoff: own checks and sign-off command finished with status $$status"; exit $$status
 
+# Leakage recovery
+# The ECO starts from the closed database, which make rebuilds from the
+# frozen scripts, and writes its layout, netlist and parasitics apart.
+ECO_DIR := $(BUILD)/eco
+ECO_DEF := $(ECO_DIR)/$(BLOCK).def
+ECO_GDS := $(ECO_DIR)/$(BLOCK).gds
+LEAKAGE_REPORT := $(ECO_DIR)/leakage.rpt
+SLVT_MAX_PCT := 28
+RVT_MIN_PCT := 30
+
+.PHONY: eco eco-signoff
+
+$(eval $(call pnr_step,6_2_eco,eco,swap,$(FINAL_DIR)/6_1_final.odb,$(ECO_DIR),2))
+
+$(ECO_DEF): $(ECO_DIR)/6_2_eco.odb
+	@cp $(ECO_DIR)/6_2_eco.def $@
+	@echo "eco: layout, netlist and parasitics in $(ECO_DIR)"
+
+$(ECO_GDS): $(ECO_DEF) scripts/gds_merge.py
+	@echo "eco: streaming $(ECO_DEF) to $@"
+	@python3 scripts/gds_merge.py --def $(ECO_DEF) --top $(BLOCK) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LAYOUT_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram_.*' --out $@ > $(ECO_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	@grep -E "^gds: (wrote|FAIL)" $(ECO_DIR)/gds.log
+
+# Standard-cell leakage at TT and the Vt mix, before and after the ECO
+$(LEAKAGE_REPORT): $(FINAL_DEF) $(ECO_DEF) scripts/leakage.tcl
+	@echo "eco: leakage of $(FINAL_DEF) and $(ECO_DEF) at TT"
+	@FLOW_SETUP=$(FLOW_SETUP) LEAKAGE_SDC=$(SDC_FUNC) LEAKAGE_DIR=$(ECO_DIR) \
+	  LEAKAGE_LAYOUTS="closed $(FINAL_DEF) eco $(ECO_DEF)" LEAKAGE_SLVT_MAX=$(SLVT_MAX_PCT) LEAKAGE_RVT_MIN=$(RVT_MIN_PCT) \
+	  $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/leakage.tcl > $(ECO_DIR)/leakage.log 2>&1; \
+	  status=$$?; grep "^leakage:" $(ECO_DIR)/leakage.log > $@; cat $@; \
+	  if [ $$status != 0 ] || ! grep -q "^leakage: PASS" $@; then tail -5 $(ECO_DIR)/leakage.log; rm -f $@; exit 1; fi
+
+eco: $(ECO_GDS) $(LEAKAGE_REPORT)
+
+# Sign-off of the ECO: the closed design and the ECO from a clean
+# checkout, the project's own checks of the ECO's layout, and the command
+# on its own configuration
+ECO_SIGNOFF := signoff/$(BLOCK)-eco.toml
+
+eco-signoff:
+	@$(MAKE) --no-print-directory final eco THREADS=$(THREADS)
+	@status=0; \
+	  for corner in $(VIEW_CORNERS); do \
+	    FLOW_SETUP=$(FLOW_SETUP) CLOCK_CORNER=$$corner CLOCK_NAME=core_clk CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
+	      CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_DEF=$(ECO_DEF) CLOCK_SDC=$(SDC_FUNC) CLOCK_SPEF=$(ECO_DIR)/$(BLOCK).spef \
+	      openroad -no_splash -exit scripts/clock_tree.tcl > $(ECO_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
+	    grep "^clock-tree:" $(ECO_DIR)/clock_tree_$$corner.log; \
+	  done; \
+	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_DEF) || status=1; \
+	  $(MAKE) --no-print-directory scan-sim NETLIST_SCAN=$(ECO_DIR)/$(BLOCK).v || status=1; \
+	  signoff run $(ECO_SIGNOFF) -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	  echo "eco-signoff: own checks and sign-off command finished with status $$status"; exit $$status
+
 # Checks of the placed design
 
 early: $(PLACED_DEF)
@@ -201,8 +256,9 @@ CHECK_DEF ?= $(PLACED_DEF)
 check-floorplan: $(CHECK_DEF)
 	@python3 scripts/check_floorplan.py --def $(CHECK_DEF) --setup $(FLOW_SETUP)
 
+# VT_FLAGS='--limit 5' or '--rvt 85' shows the check failing
 vt-mix: $(PLACED_DEF)
-	@python3 scripts/vt_mix.py $(NETLIST) $(wildcard $(FLOORPLAN_DIR)/*.def) $(wildcard $(PLACE_DIR)/3_*.def) \
+	@python3 scripts/vt_mix.py $(VT_FLAGS) $(NETLIST) $(wildcard $(FLOORPLAN_DIR)/*.def) $(wildcard $(PLACE_DIR)/3_*.def) \
 	  $(wildcard $(CTS_DIR)/4_*.def $(ROUTE_DIR)/5_*.def $(FINAL_DIR)/6_*.def)
 
 ROUTED_PICTURE := runs/$(BLOCK)_routed.png

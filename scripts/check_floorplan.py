@@ -100,7 +100,9 @@ class Layout:
     def read_nets(self, statements):
         for statement in statements:
             name = statement.split()[1]
-            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+            # Take connections from before the first property, since routed wires hold coordinates in parentheses too
+            connections = statement.split(" + ", 1)[0].split("\n+", 1)[0]
+            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", connections)
             self.net_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d+)", statement))
 
     def um(self, value):

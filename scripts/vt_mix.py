@@ -6,6 +6,7 @@ import re
 import sys
 
 SLVT_LIMIT = 28.0
+RVT_FLOOR = 30.0
 FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -49,9 +50,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("files", nargs="+", help="netlists (.v) and layouts (.def), in flow order")
     parser.add_argument("--limit", type=float, default=SLVT_LIMIT, help="largest SLVT share in percent")
+    parser.add_argument("--rvt", type=float, default=RVT_FLOOR, help="smallest RVT share in percent, at the last stage")
     args = parser.parse_args()
 
-    print(f"vt-mix: SLVT share of logic cells, taps and fill aside, limit {args.limit:.0f}%")
+    print(f"vt-mix: SLVT share of logic cells, taps and fill aside, limit {args.limit:.0f}%; "
+          f"RVT share at the last stage at least {args.rvt:.0f}%")
     print(f"vt-mix: {'stage':<24} {'cells':>7} {'RVT %':>6} {'LVT %':>6} {'SLVT %':>6}")
     failed = []
     for path in args.files:
@@ -64,6 +67,8 @@ def main():
         share = {flavor: 100.0 * number / total for flavor, number in counts.items()}
         stage = path.rsplit("/", 1)[-1]
         verdict = "" if share["SL"] <= args.limit else "  over the limit"
+        if path == args.files[-1] and share["R"] < args.rvt:
+            verdict += "  too little RVT"
         print(f"vt-mix: {stage:<24} {total:>7} {share['R']:>6.1f} {share['L']:>6.1f} {share['SL']:>6.1f}{verdict}")
         if verdict:
             failed.append(path)

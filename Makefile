@@ -144,6 +144,16 @@ $(FINAL_DIR)/$(BLOCK)_%.lib: $(FINAL_DEF) $(VIEW_SDC) flow/$(BLOCK)/final.tcl
 	  FLOW_SDC=$(VIEW_SDC) $(PNR_RUN) > $(FINAL_DIR)/7_$*_view.log 2>&1 || { tail -30 $(FINAL_DIR)/7_$*_view.log; exit 1; }
 	@rm -f $(FINAL_DIR)/7_$*_view.odb $(FINAL_DIR)/7_$*_view.def
 
+# Views of the ECO's layout, the database at the final Vt mix
+ECO_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/eco/$(BLOCK)_$(corner).lib)
+
+$(BUILD)/eco/$(BLOCK)_%.lib: $(BUILD)/eco/$(BLOCK).def $(VIEW_SDC) flow/$(BLOCK)/final.tcl
+	@echo "eco: timing view at the $* corner"
+	@FLOW_STEP=7_$*_view FLOW_SCRIPT=flow/$(BLOCK)/final.tcl FLOW_PART=model FLOW_CORNER=$* \
+	  FLOW_INPUT=$(BUILD)/eco/6_2_eco.odb FLOW_DIR=$(BUILD)/eco FLOW_CHECK=0 FLOW_SETUP=$(FLOW_SETUP) \
+	  FLOW_SDC=$(VIEW_SDC) $(PNR_RUN) > $(BUILD)/eco/7_$*_view.log 2>&1 || { tail -30 $(BUILD)/eco/7_$*_view.log; exit 1; }
+	@rm -f $(BUILD)/eco/7_$*_view.odb $(BUILD)/eco/7_$*_view.def
+
 # The kit has one set of extraction rules, so every corner gets the same wires
 $(FINAL_DIR)/$(BLOCK)_%.spef: $(FINAL_DEF)
 	@cp $(FINAL_DIR)/$(BLOCK).spef $@
@@ -153,8 +163,11 @@ $(VT_REPORT): $(FINAL_DEF) $(FINAL_DIR)/$(BLOCK)_typical.lib scripts/vt_mix.py
 	  status=$$?; echo >> $@; grep -E "^(Group|Total|-)|^Sequential|^Combinational|^Clock|^Macro" $(FINAL_DIR)/power_typical.rpt >> $@; \
 	  cat $@; exit $$status
 
-handoff: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VT_REPORT)
-	@ls -l $(FINAL_GDS) $(FINAL_DIR)/$(BLOCK).lef $(VIEW_LIBS) $(FINAL_DIR)/$(BLOCK).v $(VIEW_SPEFS) $(VT_REPORT) constraints/$(BLOCK)_*.sdc
+# The hand-off is the ECO's layout, at the final Vt mix
+HANDOFF_DIR := $(BUILD)/eco
+handoff: $(HANDOFF_DIR)/$(BLOCK).gds $(ECO_VIEW_LIBS) $(HANDOFF_DIR)/leakage.rpt $(VT_REPORT)
+	@ls -l $(HANDOFF_DIR)/$(BLOCK).gds $(HANDOFF_DIR)/$(BLOCK).lef $(ECO_VIEW_LIBS) $(HANDOFF_DIR)/$(BLOCK).v \
+	  $(HANDOFF_DIR)/$(BLOCK).spef $(HANDOFF_DIR)/leakage.rpt constraints/$(BLOCK)_*.sdc
 
 # Clock insertion and skew of the routed design at each corner
 # CLOCK_MAX_SKEW=20 shows the check failing.
@@ -178,6 +191,7 @@ signoff:
 	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	  $(MAKE) --no-print-directory scan-sim NETLIST_SCAN=$(FINAL_DIR)/$(BLOCK).v || status=1; \
 	  signoff run signoff/$(BLOCK).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff THREADS=$(THREADS) || status=1; \
 	  echo "signoff: own checks and sign-off command finished with status $$status"; exit $$status
 
 # Leakage recovery
@@ -206,6 +220,7 @@ $(ECO_GDS): $(ECO_DEF) scripts/gds_merge.py
 	@grep -E "^gds: (wrote|FAIL)" $(ECO_DIR)/gds.log
 
 # Standard-cell leakage at TT and the Vt mix, before and after the ECO
+# RVT_MIN_PCT=95 shows the check failing.
 $(LEAKAGE_REPORT): $(FINAL_DEF) $(ECO_DEF) scripts/leakage.tcl
 	@echo "eco: leakage of $(FINAL_DEF) and $(ECO_DEF) at TT"
 	@FLOW_SETUP=$(FLOW_SETUP) LEAKAGE_SDC=$(SDC_FUNC) LEAKAGE_DIR=$(ECO_DIR) \

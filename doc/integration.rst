@@ -11,21 +11,25 @@ Views
 -----
 
 ``make handoff`` builds the views that go to chip integration from a clean
-checkout. None of them is committed.
+checkout. They are taken from the layout after the leakage recovery ECO,
+which is the database at the final Vt mix. None of them is committed.
 
-=================  ======================================  ===========================
-view               file                                    use
-=================  ======================================  ===========================
-layout             ``build/pdoa/final/pdoa.gds``           GDS merge at the top
-abstract           ``build/pdoa/final/pdoa.lef``           top-level placement, routing
-timing             ``build/pdoa/final/pdoa_<corner>.lib``  top-level timing, one view
-                                                           per corner
-netlist            ``build/pdoa/final/pdoa.v``             top-level simulation, LVS
-parasitics         ``build/pdoa/final/pdoa_<corner>.spef`` flat timing
-constraints        ``constraints/pdoa_func.sdc``,          block budgets by mode
+=================  =======================================  ===========================
+view               file                                     use
+=================  =======================================  ===========================
+layout             ``build/pdoa/eco/pdoa.gds``              GDS merge at the top
+abstract           ``build/pdoa/eco/pdoa.lef``              top-level placement, routing
+timing             ``build/pdoa/eco/pdoa_<corner>.lib``     top-level timing, one view
+                                                            per corner (slow, typical,
+                                                            fast)
+netlist            ``build/pdoa/eco/pdoa.v``                top-level simulation, LVS
+parasitics         ``build/pdoa/eco/pdoa.spef``             flat timing (one RC set
+                                                            serves every corner)
+constraints        ``constraints/pdoa_func.sdc``,           block budgets by mode
                    ``constraints/pdoa_shift.sdc``
-Vt and leakage     ``build/pdoa/final/vt_leakage.rpt``     Vt mix and leakage at TT
-=================  ======================================  ===========================
+Vt and leakage     ``build/pdoa/eco/leakage.rpt``           Vt mix and leakage at TT,
+                                                            before and after the ECO
+=================  =======================================  ===========================
 
 Each timing view is written in a session of its own corner, from a copy of
 the SDC without driving cells, so that the fast view does not carry the slow

@@ -417,6 +417,17 @@ block's supply pins lie on M9. The static drop was computed from 12 feed
 points a rail on M9, in a checkerboard of 43.2 um (the bump pattern that
 the chip grid is assumed to provide), with 1.0 mW counted for each SRAM.
 
+Leakage recovery
+----------------
+
+The closed database is brought to its final Vt mix by an ECO that changes
+cells in place to a higher-threshold flavor of the same function and
+footprint, so no wire is routed again. A cell is swapped only where every
+path in both modes stays at least 15 ps above setup and 10 ps above hold
+at SS and FF. Cells that drive a clock stay LVT. The ECO moved 3,903
+cells and halved the standard-cell leakage at TT, from 25.5 to 12.5 uW
+(``runs/leakage_eco.rst``), with 91.6% RVT and 2.0% SLVT cells.
+
 Timing budgets
 --------------
 

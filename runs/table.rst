@@ -26,8 +26,12 @@ run  change                          stage reached  setup SS  TNS        hold FF
 5    shift mode timed in the flow,   sign-off       +41.1     0          +14.0 func,     0         0      5,358.0 um2, 52.1%
      fabric tree delayed to the                                          +11.8 shift
      core tree                                                           (sign-off)
+6    leakage ECO, Vt swap by slack   sign-off       +19.4     0          +14.0 func,     0         0      5,358.0 um2, 52.1%
+     on run 5                                                            +14.0 shift
+                                                                         (sign-off)
 ===  ==============================  =============  ========  =========  ==============  ========  =====  ==================
 
 The records of the decisive runs are ``bank_pin_access.rst`` (runs 1 to
 4), ``utilization.rst`` (runs 2 and 3), ``clock_tree.rst`` and
-``signoff_first.rst`` (runs 4 and 5).
+``signoff_first.rst`` (runs 4 and 5), ``signoff_record.rst`` (run 5
+rebuilt from an empty build folder) and ``leakage_eco.rst`` (run 6).

@@ -136,7 +136,7 @@ module pdoa_tracker
   logic signed [TAP_W:0]       tap_offset;
   logic signed [TAP_W:0]       tap_distance;
 
-  // Preload the lead with sample 0, then step three times
+  // Preload the leading stage with sample 0, then step three times
   // A preamble can start in any cycle, so every stage up to the multipliers must hold
   // its first values before the core is ready.
   assign preload_init = preload_request & !preloaded & (preload_count == 2'd0);

@@ -4,9 +4,12 @@ Marlstone-PDOA design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix taken into the specification or the reason for none, and
-the testbench run or flow run that covers it. Rows 11 onwards were found
-while the specification, the model and the RTL were written. Testbench runs
-are named as in the testbench description (``+test=NAME``).
+the testbench run or flow run that covers it. Rows 11 to 16 were found
+while the specification, the model and the RTL were written. Rows 17 to 20,
+and the present form of row 12, come from cases worked through the plan
+after the first full pass. Each was run on the design as it stood, through
+the reference model where the RTL followed the model bit for bit. Testbench
+runs are named as in the testbench description (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +57,8 @@ are named as in the testbench description (``+test=NAME``).
        ``rx_valid``, so samples 0 to 2 were derotated with phase 0.
      - high
      - Every register from the NCO to the multipliers is preloaded in IDLE
-       with the first samples' values and advances on the port-registered
-       ``rx_valid``.
+       with the first samples' values and advances with each accepted
+       sample (row 20).
      - ``start_freq`` (non-zero start frequency, CIR and result against
        the model from sample 0)
    * - 6. Taking the peak from accumulated sums kept the old peak after a
@@ -64,8 +67,8 @@ are named as in the testbench description (``+test=NAME``).
      - high
      - The peak is taken over this symbol's derotated chain-A samples. No
        slip is requested while one is pending.
-     - ``drift`` (40 symbols with drift both ways, four holds and three
-       skips, peak within one tap of the target; target at the wrap)
+     - ``drift`` (drift both ways with holds and skips, peak within one
+       tap of the slip target; slip target at the wrap)
    * - 7. The leading-edge window held 65 taps against a 64-bit record, a
        wrapping noise window left taps without a crossing bit, and with no
        crossing the REFETCH address was undefined.
@@ -105,15 +108,20 @@ are named as in the testbench description (``+test=NAME``).
      - The core side finishes a withdrawn request without acknowledging it,
        and takes no request for 16 core cycles after a core reset.
      - ``core_reset``, ``fab_reset`` (reads during handshakes)
-   * - 12. Through the two-flop reset synchronizer, an AHB transfer offered
-       in the first two fabric cycles after ``fab_rst_n`` rises is ignored
-       but answered OKAY.
-     - medium
-     - The interface description states that address phases are taken from
-       the third edge after release, and the integration notes require the
-       bus master's reset to be released no earlier.
-     - ``fab_reset`` (a write offered at the second edge is ignored, and a
-       transfer at the first edge the slave takes)
+   * - 12. Through the two-flop reset synchronizer the slave stays in reset
+       for two fabric edges after ``fab_rst_n`` rises. A master that writes
+       the enable in the first cycle got OKAY while the write was lost, so
+       the driver waited for results that never came. Showing only
+       ``ahb_hreadyout`` low would not help, because another slave's ready
+       can complete the address phase.
+     - high
+     - An address phase sampled at those two edges is held in registers
+       outside the reset, with ``ahb_hreadyout`` low, and served once the
+       reset has ended. The first documented rule (address phases only from
+       the third edge) is withdrawn.
+     - ``fab_reset`` (CTRL write in the first cycle and a CFG write at the
+       second edge, both served with the exact wait states, then a result),
+       ``make xcheck``
    * - 13. The kit's SRAM model ORs a write into the old word and drives
        unknown data while the chip enable is low.
      - medium
@@ -134,11 +142,9 @@ are named as in the testbench description (``+test=NAME``).
        separate words, and the loop gain grows with the accumulated sum.
        At G = 14 the word swings by hundreds within 64 symbols.
      - medium
-     - None in the design, because the loop is specified so. The reset gain
-       shift is 20, and the specification states which word is used.
-     - ``drift``, ``config``, ``directed`` (case ``loop_limits``: G = 0,
-       the error past both 21-bit limits and the frequency word clamped
-       both ways)
+     - Fixed with row 18: the error is added to the latest word.
+     - ``loop_pull``, ``directed`` (case ``loop_limits``: G = 0 and the
+       frequency word clamped both ways)
    * - 16. With an 8-symbol preamble the noise floor of the truncated
        powers is 1 or 2, so noise taps can cross a threshold of 4 to 8 and
        the leading edge can land on noise.
@@ -146,3 +152,49 @@ are named as in the testbench description (``+test=NAME``).
      - None, because the truncation to bits 23:8 is fixed by the
        requirements. Longer preambles or a larger threshold factor avoid it.
      - ``edges`` (noise-only preamble), ``workload``
+   * - 17. Tap 0 is wherever ``rx_valid`` rises, so the host cannot place a
+       configured target tap on the path. With the target at 200, the path
+       at 260 and no drift, a hold was decided after every second symbol:
+       32 slips in a 64-symbol preamble spread the path over 32 taps of two
+       symbols each, and the first path and PDoA came from a two-symbol
+       sum. The model of the design as it stood gave exactly this.
+     - high
+     - The slip target is the first symbol's peak tap, kept for the
+       preamble. The configured target tap is removed from LOOP.
+     - ``drift`` (case ``reference``: path at tap 260, no slip, the whole
+       sum at one tap, twice; case ``drift``: holds and skips around the
+       first peak; case ``target_wrap``: first peak at the wrap)
+   * - 18. The frequency loop took a phase error from the old sum and added
+       it to the frequency two symbols late, with a gain that grows with
+       the sum. With a path at 0.1 radian a symbol, the model of the design
+       as it stood swung the word from 0 to 482 (carrier 16) at G = 14 and
+       between -98 and 68 at G = 17.
+     - high
+     - The error is the cross product of the last symbol's peak sample with
+       this symbol's sample at the same tap, which measures frequency,
+       rounded and added to the latest word. It is zero across a slip. The
+       specification derives the stable gain (g below 0.618, every G of 13
+       or more for any input) and the reset G is 14.
+     - model self-test (convergence), ``drift`` (case ``loop_pull``: the word
+       settles within a few units of the carrier for a path near tap 0 and
+       near tap 1015; case ``drift``)
+   * - 19. A CFG write right behind the CTRL write that sets enable, or
+       during a core reset while the feedback reads 0, would change a
+       register while the core loads its shadows.
+     - high
+     - Already met by the specification: the enable counts from the CTRL
+       write's data phase, and the fabric enable refuses writes during a
+       core reset. No design change.
+     - ``config`` (pipelined CFG write behind the enable write gets ERROR,
+       next result unchanged), ``core_reset`` (CFG writes during and right
+       after a core reset get ERROR)
+   * - 20. If the tracker advanced on every registered ``rx_valid``, the
+       rest of a dropped preamble after a result is taken, or after a core
+       reset, would move the preloaded tap counter and NCO, so the next
+       preamble would start at a wrong tap and phase.
+     - high
+     - Already met by the design: the tracker steps only with accepted
+       samples. The specification now says so. No design change.
+     - ``short`` and ``core_reset`` (full preamble matched to the model
+       after a result taken 500 samples before the end of a dropped
+       preamble, and after a core reset in mid-preamble)

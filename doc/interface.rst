@@ -80,7 +80,7 @@ address   name          kind  fields
                               [2] core in reset, read only
 0x0004    STATUS        RO    core state, through the handshake (below)
 0x0008    START_FREQ    CFG   [19:0] start frequency word, signed
-0x000C    LOOP          CFG   [5:0] gain shift G; [25:16] target tap T
+0x000C    LOOP          CFG   [5:0] gain shift G
 0x0010    SEARCH        CFG   [9:0] noise window start W; [19:16] window
                               size N; [31:24] threshold factor K
 0x0014    CAL           CFG   [15:0] calibration offset C
@@ -90,9 +90,9 @@ address   name          kind  fields
 ========  ============  ====  ==============================================
 
 CFG registers are refused while CTRL.enable or the core enable seen is 1.
-Writes of W or T above 1015 store 1015, and of N above 8 store 8.
+Writes of W above 1015 store 1015, and of N above 8 store 8.
 
-Reset values: enable 0; START_FREQ 0; G 20, T 16; W 512, N 6, K 64 (4.0);
+Reset values: enable 0; START_FREQ 0; G 14; W 512, N 6, K 64 (4.0);
 C 0; the angle table as in the specification (B(s) = 4096 s - 65536 for
 s >= 8, S(s) = 4096).
 
@@ -121,6 +121,10 @@ preamble starts                       it was before the preamble (first write is
                                       five cycles later)
 CFG write while enabled or while      ERROR, register unchanged
 the core enable seen is 1
+CFG write right behind the CTRL       ERROR, register unchanged: the enable
+write that sets enable                counts from that write's data phase
+CFG write during a core reset with    ERROR, register unchanged, although the
+enable set                            core enable seen reads 0
 CTRL write clearing enable during     accepted; the core aborts the preamble or
 a preamble or search                  search, finishes writes in flight, returns
                                       to IDLE, gives no result
@@ -145,19 +149,30 @@ reset alone        effect
                    overrun count and sequence number cleared; no sample accepted
                    and no host request served until release
 ``fab_rst_n``      configuration to reset values, enable cleared, so the core
-                   aborts any preamble or search; the AHB slave returns to idle
-                   with ``ahb_hreadyout`` high; a STATUS or CIR request in flight
-                   is dropped
+                   aborts any preamble or search; the AHB slave returns to idle;
+                   a STATUS or CIR request in flight is dropped
 =================  ===============================================================
 
 No port accepts a transfer while the logic behind it is in reset: samples
 are ignored and ``res_valid`` is low during a core reset, and the AHB slave
-ignores address phases during a fabric reset.
+completes no transfer that AHB-Lite allows before its reset has ended.
 
 Each reset ends inside the block two edges of its own clock after the port
-rises, because it is released through a two-flop synchronizer. The AHB slave
-therefore takes address phases from the third rising edge of ``fab_clk``
-after ``fab_rst_n`` rises. It answers OKAY at the first two edges but
-ignores the transfer, so the fabric must release the bus master's reset no
-earlier than the block's. The core takes a preamble or a host request once
-it is ready, as described above.
+rises, because it is released through a two-flop synchronizer. The core
+takes a preamble or a host request once it is ready, as described above.
+
+The bus master may start a transfer in the first cycle after ``fab_rst_n``
+rises, while the slave is still in reset. An address phase sampled at the
+first or second ``fab_clk`` edge after the rise is held in registers that
+the reset does not clear. Its data phase shows ``ahb_hreadyout`` low until
+the reset has ended, and the slave then serves the transfer as if its
+address phase had been sampled at the third edge: it is decoded there and
+answered as usual, so an access to a register completes at the fourth
+edge.
+
+While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
+OKAY, as AHB-Lite requires of a slave in reset, and the master must drive
+IDLE. A transfer offered against that rule gets one wait state and then
+completes with OKAY without effect. A transfer in its data phase when
+``fab_rst_n`` falls completes with OKAY at the next edge, also without
+effect, because the bus master is reset with the slave.

@@ -112,20 +112,31 @@ Tracker decisions
 ~~~~~~~~~~~~~~~~~
 
 During each symbol the tracker watches chain A's derotated samples (this
-symbol's increments, not the sums). For each sample not discarded it forms
-the metric ``|I'| + |Q'|`` and keeps the first sample of the symbol with
-the largest metric, as its tap p, the sample s = (sI, sQ) and the old sum
-a = (aI, aQ) read at that tap (zero in symbol 0).
+symbol's increments, not the sums). A discarded sample is not seen. For
+symbol k it keeps:
+
+* the peak: the first sample of the symbol with the largest metric
+  ``|I'| + |Q'|``, as its tap p(k) and the sample s(k) = (sI(k), sQ(k));
+* the follow-up sample c(k) = (cI(k), cQ(k)): the sample of symbol k at the
+  previous symbol's peak tap p(k-1), or zero when that tap receives no
+  sample in symbol k (p(k-1) = 0 in a symbol that starts with a skip).
+
+The slip target is the peak tap of the first symbol, R = p(0). Tap 0 is
+wherever ``rx_valid`` rises, so the path can land on any tap, and the slips
+keep it where the first symbol put it.
 
 After the last sample of symbol k (tap 1015) the tracker computes:
 
-* the cross product X = aI * sQ - aQ * sI (36-bit signed, exact);
-* the frequency error E = floor(X / 2^G), with G the configured gain shift
-  (0 to 63);
+* the cross product X = sI(k-1) * cQ(k) - sQ(k-1) * cI(k), a 23-bit signed
+  value, exact. X is taken as zero for symbol 0 and for a symbol that
+  starts with a slip, because across a slip the two samples are not one
+  symbol apart;
+* the frequency error E = floor(X / 2^G + 1/2), X divided by 2^G and
+  rounded half up, with G the configured gain shift (0 to 63);
 * the new frequency word F' = clamp(F + E, -2^19, 2^19 - 1), where F is
-  the word in force during symbol k;
-* the tap distance d = (p - T) mod 1016 with T the configured target tap,
-  taken as d - 1016 when d >= 508;
+  the word in force during symbol k + 1;
+* the tap distance d = (p(k) - R) mod 1016, taken as d - 1016 when
+  d >= 508 (so d = 0 for symbol 0);
 * a slip request: hold when d > 1, skip when d < -1, none otherwise. No slip
   is requested when the slip decided after symbol k-1 is still pending.
 
@@ -134,6 +145,32 @@ the wrap from symbol k + 1 to k + 2 follows the slip. A slip is pending from
 its decision until that wrap. A preamble that ends inside symbol k + 1 or
 earlier never applies the decision. A preamble that ends inside a symbol
 makes no decision for it.
+
+Loop gain
+~~~~~~~~~
+
+X measures how far the path's phase at the last peak tap turned in one
+symbol, so E follows the residual frequency, not the phase. With A the
+magnitude of the peak sample and small angles, E = g * (f - F), where f - F
+is the residual frequency word and
+
+   g = A^2 * 2 pi * 1016 / 2^(20 + G).
+
+Because a decision applies two symbols later and the measured span of 1,016
+samples straddles a symbol start, the residual e(k) during symbol k follows
+e(k+2) = e(k+1) - g * (a * e(k) + (1 - a) * e(k-1)), with a = (p + 1) / 1016
+for a peak at tap p. This loop is stable for g below 0.618 at every tap, and
+it settles fastest near g = 0.2, where the residual shrinks by a quarter or
+more every symbol. A is at most 723, so every G of 13 or more is stable for
+any input, and G = 14 gives g = 0.19 at full scale. For a weaker path choose
+G from its expected amplitude (G = 12 puts A = 400 at g = 0.24). E is
+rounded to whole units, so the loop stops once the residual gives less than
+half a unit, and the word settles within 1 / (2 g) units of the carrier word
+(2.5 units, or 0.015 radian a symbol, at g = 0.2). The finest word
+therefore comes from the smallest G that keeps g below 0.618 for the
+strongest expected path. The error is a sine of the turn per symbol, so the
+start frequency must be within 2^19 / 1016 (about 516) of the carrier
+offset for the loop to pull in.
 
 Search
 ~~~~~~
@@ -235,7 +272,11 @@ into its own shadow registers when its synchronized enable is 1 and the
 shadows are not loaded. The loaded flag is cleared while the synchronized
 enable is 0 and by a core reset. Configuration writes are refused while the
 enable or its copy fed back from the core is 1, so the registers are
-static whenever the core may copy them.
+static whenever the core may copy them. The enable counts as 1 from the
+data phase of the CTRL write that sets it, so a write right behind that
+one is refused too. During a core reset the copy fed back reads 0, but the
+enable itself still refuses writes, so the shadows reloaded after the
+release match the registers.
 
 Pipeline
 --------
@@ -259,8 +300,12 @@ The sample-to-write latency is 5 edges in both chains (the specification
 allows at most 7). The cosine and sine for sample n are at the multiplier
 inputs at edge 0 of sample n. Because a preamble's start cannot be
 predicted, every register from the NCO to the multiplier inputs is
-preloaded in IDLE with the values of the first samples, and each stage
-advances on the port-registered ``rx_valid``.
+preloaded in IDLE with the values of the first samples. Each stage
+advances only with an accepted sample: the one whose rising ``rx_valid``
+starts a preamble, and every sample in ACCUMULATE. The samples of a dropped
+preamble, including the rest of a preamble that runs on after a result is
+taken or a core reset ends, leave the preload in place, so the next
+accepted preamble starts at tap 0 and phase 0.
 
 Memories
 --------

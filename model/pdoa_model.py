@@ -130,8 +130,7 @@ def reset_angle_table():
 @dataclass
 class Config:
     start_freq: int = 0
-    gain_shift: int = 20
-    target_tap: int = 16
+    gain_shift: int = 14
     window_start: int = 512
     window_size: int = 6
     threshold_factor: int = 64
@@ -146,7 +145,6 @@ class Config:
         return cls(
             start_freq=signed(start, 20),
             gain_shift=loop & 0x3F,
-            target_tap=min((loop >> 16) & 0x3FF, TAPS - 1),
             window_start=min(search & 0x3FF, TAPS - 1),
             window_size=min((search >> 16) & 0xF, 8),
             threshold_factor=(search >> 24) & 0xFF,
@@ -158,7 +156,7 @@ class Config:
     def registers(self):
         words = [
             self.start_freq & 0xFFFFF,
-            (self.gain_shift & 0x3F) | (self.target_tap & 0x3FF) << 16,
+            self.gain_shift & 0x3F,
             (self.window_start & 0x3FF) | (self.window_size & 0xF) << 16
             | (self.threshold_factor & 0xFF) << 24,
             self.calibration & 0xFFFF,
@@ -241,6 +239,9 @@ class Core:
         decisions = []
         sample = 0
         symbol = 0
+        target = 0
+        last_tap = 0
+        last_peak = (0, 0)
 
         while sample < samples.count:
             # apply decision of symbol k - 2
@@ -286,16 +287,32 @@ class Core:
             metric = np.abs(increment[0]) + np.abs(increment[1])
             best = int(np.argmax(metric))
             peak = int(taps[best])
-            sample_i, sample_q = int(increment[0, best]), int(increment[1, best])
-            sum_i, sum_q = int(old[0, best]), int(old[1, best])
 
-            # decide frequency
-            cross = sum_i * sample_q - sum_q * sample_i
-            error = cross >> config.gain_shift
-            new_freq = clamp(freq + error, FREQ_MIN, FREQ_MAX)
+            # take the slip target from the first symbol's peak
+            if symbol == 0:
+                target = peak
+            sample_now = (int(increment[0, best]), int(increment[1, best]))
+
+            # find this symbol's sample at the last symbol's peak tap
+            hits = np.flatnonzero(taps == last_tap)
+            if symbol >= 1 and len(hits):
+                follow = (int(increment[0, hits[0]]), int(increment[1, hits[0]]))
+            else:
+                follow = (0, 0)
+
+            # decide frequency from the turn over one symbol at that tap
+            if symbol == 0 or slip != 0:
+                cross = 0
+            else:
+                cross = last_peak[0] * follow[1] - last_peak[1] * follow[0]
+            error = (cross + ((1 << config.gain_shift) >> 1)) >> config.gain_shift
+            following = decisions[symbol - 1][0] if symbol >= 1 else freq
+            new_freq = clamp(following + error, FREQ_MIN, FREQ_MAX)
+            last_tap = peak
+            last_peak = sample_now
 
             # decide slip
-            distance = (peak - config.target_tap) % TAPS
+            distance = (peak - target) % TAPS
             if distance >= HALF_TAPS:
                 distance -= TAPS
             request = HOLD if distance > 1 else SKIP if distance < -1 else 0
@@ -305,6 +322,7 @@ class Core:
 
             result.symbols.append({
                 "symbol": symbol, "freq": freq, "peak": peak,
+                "target": target, "follow": follow,
                 "distance": distance, "cross": cross, "error": error,
                 "next_freq": new_freq, "slip": request,
             })
@@ -403,7 +421,7 @@ def run_preambles(config, preambles):
 
 def summary_lines(name, config, results):
     lines = [f"case {name}: {len(results)} preambles, start frequency {config.start_freq}, "
-             f"G {config.gain_shift}, T {config.target_tap}, W {config.window_start}, "
+             f"G {config.gain_shift}, W {config.window_start}, "
              f"N {config.window_size}, K {config.threshold_factor}, C {config.calibration}"]
     for p, result in enumerate(results):
         head = f"  preamble {p}: {result.samples} samples, result {result.word:016x}"

@@ -45,6 +45,7 @@ module pdoa
   // Resets
   logic core_reset_n;
   logic fab_reset_n;
+  logic fab_port_released;
 
   // Crossings
   logic cfg_enable;
@@ -55,7 +56,6 @@ module pdoa
   // Fabric-domain configuration
   logic [FREQ_W-1:0]  cfg_start_freq;
   logic [5:0]         cfg_gain_shift;
-  logic [TAP_W-1:0]   cfg_target_tap;
   logic [TAP_W-1:0]   cfg_window_start;
   logic [3:0]         cfg_window_log2;
   logic [7:0]         cfg_threshold;
@@ -65,7 +65,6 @@ module pdoa
   // Core-domain shadows
   logic [FREQ_W-1:0]  start_freq;
   logic [5:0]         gain_shift;
-  logic [TAP_W-1:0]   target_tap;
   logic [TAP_W-1:0]   window_start;
   logic [3:0]         window_log2;
   logic [7:0]         threshold;
@@ -99,8 +98,6 @@ module pdoa
   logic [TAP_W-1:0]          observe_tap;
   logic signed [DEROT_W-1:0] observe_i;
   logic signed [DEROT_W-1:0] observe_q;
-  logic signed [SUM_W-1:0]   observe_sum_i;
-  logic signed [SUM_W-1:0]   observe_sum_q;
   logic                      saturated_a;
   logic                      saturated_b;
 
@@ -153,15 +150,19 @@ module pdoa
   assign scan_out = '0;
 
   // Synchronize the resets
+  /* verilator lint_off PINCONNECTEMPTY */
   pdoa_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .async_rst_n(core_rst_n),
+    .released(),
     .sync_rst_n(core_reset_n)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   pdoa_reset_sync u_fab_reset_sync (
     .clk(fab_clk),
     .async_rst_n(fab_rst_n),
+    .released(fab_port_released),
     .sync_rst_n(fab_reset_n)
   );
 
@@ -212,7 +213,6 @@ module pdoa
     .symbol_zero(symbol_zero),
     .start_freq(start_freq),
     .gain_shift(gain_shift),
-    .target_tap(target_tap),
     .cosine(cosine),
     .sine(sine),
     .write_valid(write_valid),
@@ -221,9 +221,7 @@ module pdoa
     .observe_valid(observe_valid),
     .observe_tap(observe_tap),
     .observe_i(observe_i),
-    .observe_q(observe_q),
-    .observe_sum_i(observe_sum_i),
-    .observe_sum_q(observe_sum_q)
+    .observe_q(observe_q)
   );
 
   pdoa_derotator u_derotator_a (
@@ -270,9 +268,7 @@ module pdoa
     .observe_valid(observe_valid),
     .observe_tap(observe_tap),
     .observe_i(observe_i),
-    .observe_q(observe_q),
-    .observe_sum_i(observe_sum_i),
-    .observe_sum_q(observe_sum_q)
+    .observe_q(observe_q)
   );
 
   // Chain B's adder input has no reader
@@ -301,9 +297,7 @@ module pdoa
     .observe_valid(),
     .observe_tap(),
     .observe_i(),
-    .observe_q(),
-    .observe_sum_i(),
-    .observe_sum_q()
+    .observe_q()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -365,7 +359,6 @@ module pdoa
     .enable(core_enable),
     .cfg_start_freq(cfg_start_freq),
     .cfg_gain_shift(cfg_gain_shift),
-    .cfg_target_tap(cfg_target_tap),
     .cfg_window_start(cfg_window_start),
     .cfg_window_log2(cfg_window_log2),
     .cfg_threshold(cfg_threshold),
@@ -373,7 +366,6 @@ module pdoa
     .cfg_angle_table(cfg_angle_table),
     .start_freq(start_freq),
     .gain_shift(gain_shift),
-    .target_tap(target_tap),
     .window_start(window_start),
     .window_log2(window_log2),
     .threshold(threshold),
@@ -420,6 +412,7 @@ module pdoa
   pdoa_ahb u_ahb (
     .clk(fab_clk),
     .rst_n(fab_reset_n),
+    .port_released(fab_port_released),
     .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
@@ -438,7 +431,6 @@ module pdoa
     .cfg_enable(cfg_enable),
     .cfg_start_freq(cfg_start_freq),
     .cfg_gain_shift(cfg_gain_shift),
-    .cfg_target_tap(cfg_target_tap),
     .cfg_window_start(cfg_window_start),
     .cfg_window_log2(cfg_window_log2),
     .cfg_threshold(cfg_threshold),

@@ -39,9 +39,7 @@ module pdoa_accumulator
   output logic                      observe_valid,
   output logic [TAP_W-1:0]          observe_tap,
   output logic signed [DEROT_W-1:0] observe_i,
-  output logic signed [DEROT_W-1:0] observe_q,
-  output logic signed [SUM_W-1:0]   observe_sum_i,
-  output logic signed [SUM_W-1:0]   observe_sum_q
+  output logic signed [DEROT_W-1:0] observe_q
 );
 
   localparam int PAIR_W = 2 * SUM_W;
@@ -181,8 +179,6 @@ module pdoa_accumulator
   assign observe_tap = add_tap;
   assign observe_i = add_i;
   assign observe_q = add_q;
-  assign observe_sum_i = old_i;
-  assign observe_sum_q = old_q;
 
   // Find the bank of each read
   // The lanes of one cycle read consecutive taps, so they never share a bank.

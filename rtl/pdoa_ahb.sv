@@ -3,6 +3,7 @@
 module pdoa_ahb (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_released,
   input  logic         scan_en,
   input  logic         ahb_hsel,
   input  logic [15:0]  ahb_haddr,
@@ -25,7 +26,6 @@ module pdoa_ahb (
   output logic         cfg_enable,
   output logic [19:0]  cfg_start_freq,
   output logic [5:0]   cfg_gain_shift,
-  output logic [9:0]   cfg_target_tap,
   output logic [9:0]   cfg_window_start,
   output logic [3:0]   cfg_window_log2,
   output logic [7:0]   cfg_threshold,
@@ -76,12 +76,21 @@ module pdoa_ahb (
   logic        cfg_clk;
   logic [19:0] start_freq;
   logic [5:0]  gain_shift;
-  logic [9:0]  target_tap;
   logic [9:0]  window_start;
   logic [3:0]  window_log2;
   logic [7:0]  threshold;
   logic [15:0] cal_offset;
   logic [31:0] angle_entry [16];
+
+  // Address phase held over the end of a reset
+  logic        held_pending;
+  logic [15:0] held_haddr;
+  logic        held_hwrite;
+  logic [2:0]  held_hsize;
+  logic        replay;
+  logic [15:0] phase_haddr;
+  logic        phase_hwrite;
+  logic [2:0]  phase_hsize;
 
   // Decode the address phase
   logic        transfer;
@@ -95,18 +104,42 @@ module pdoa_ahb (
   logic        enable_after_write;
   logic        cfg_locked;
 
-  assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
-  assign word_transfer = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0;
-  assign word_address = ahb_haddr[15:2];
+  // Hold an address phase sampled in the last two cycles of a reset
+  // The bus master may leave reset up to two edges before the slave does. Its first
+  // transfer is kept in these registers, which the reset does not clear, and its data
+  // phase waits. While the port reset is still low they clear on a waiting data phase,
+  // so they hold nothing unknown after power-up.
+  always_ff @(posedge clk) begin
+    held_pending <= (ahb_hready & ahb_hsel & ahb_htrans[1] & !rst_n)
+                  | (!ahb_hready & held_pending & port_released & !rst_n);
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahb_hready && !rst_n) begin
+      held_haddr <= ahb_haddr;
+      held_hwrite <= ahb_hwrite;
+      held_hsize <= ahb_hsize;
+    end
+  end
+
+  // Serve the held transfer at the first edge after the reset
+  assign replay = rst_n && held_pending;
+  assign phase_haddr = replay ? held_haddr : ahb_haddr;
+  assign phase_hwrite = replay ? held_hwrite : ahb_hwrite;
+  assign phase_hsize = replay ? held_hsize : ahb_hsize;
+
+  assign transfer = replay || (ahb_hsel && ahb_hready && ahb_htrans[1]);
+  assign word_transfer = phase_hsize == 3'd2 && phase_haddr[1:0] == 2'd0;
+  assign word_address = phase_haddr[15:2];
   assign select_ctrl = word_address == WORD_CTRL;
-  assign select_angle = ahb_haddr[15:6] == 10'd1;
+  assign select_angle = phase_haddr[15:6] == 10'd1;
   assign select_cfg = word_address == WORD_START_FREQ
                    || word_address == WORD_LOOP
                    || word_address == WORD_SEARCH
                    || word_address == WORD_CAL
                    || select_angle;
-  assign select_cir = ahb_haddr[15:14] == 2'b01;
-  assign select_host = word_address == WORD_STATUS || (select_cir && ahb_haddr[12:3] <= LAST_TAP);
+  assign select_cir = phase_haddr[15:14] == 2'b01;
+  assign select_host = word_address == WORD_STATUS || (select_cir && phase_haddr[12:3] <= LAST_TAP);
 
   // Lock the configuration from the CTRL write that sets enable
   // A CTRL write that completes at this edge comes before the address phase
@@ -122,9 +155,9 @@ module pdoa_ahb (
       next_state = BUS_ERROR_FIRST;
     end else if (select_ctrl) begin
       next_state = BUS_ACCESS;
-    end else if (select_cfg && !(ahb_hwrite && cfg_locked)) begin
+    end else if (select_cfg && !(phase_hwrite && cfg_locked)) begin
       next_state = BUS_ACCESS;
-    end else if (select_host && !ahb_hwrite && !core_in_reset) begin
+    end else if (select_host && !phase_hwrite && !core_in_reset) begin
       next_state = BUS_START;
     end else begin
       next_state = BUS_ERROR_FIRST;
@@ -176,9 +209,9 @@ module pdoa_ahb (
       access_write <= 1'b0;
       host_data <= '0;
     end else if (bus_ready && transfer) begin
-      register_index <= ahb_haddr[6:2];
-      access_write <= ahb_hwrite;
-      host_data <= select_cir ? {1'b1, ahb_haddr[13:2]} : 13'd0;
+      register_index <= phase_haddr[6:2];
+      access_write <= phase_hwrite;
+      host_data <= select_cir ? {1'b1, phase_haddr[13:2]} : 13'd0;
     end
   end
 
@@ -187,8 +220,8 @@ module pdoa_ahb (
       ctrl_write <= 1'b0;
       cfg_write <= 1'b0;
     end else begin
-      ctrl_write <= bus_ready && next_state == BUS_ACCESS && ahb_hwrite && select_ctrl;
-      cfg_write <= bus_ready && next_state == BUS_ACCESS && ahb_hwrite && select_cfg;
+      ctrl_write <= bus_ready && next_state == BUS_ACCESS && phase_hwrite && select_ctrl;
+      cfg_write <= bus_ready && next_state == BUS_ACCESS && phase_hwrite && select_cfg;
     end
   end
 
@@ -227,8 +260,7 @@ module pdoa_ahb (
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       start_freq <= '0;
-      gain_shift <= 6'd20;
-      target_tap <= 10'd16;
+      gain_shift <= 6'd14;
       window_start <= 10'd512;
       window_log2 <= 4'd6;
       threshold <= 8'd64;
@@ -244,7 +276,6 @@ module pdoa_ahb (
 
         WORD_LOOP[4:0]: begin
           gain_shift <= ahb_hwdata[5:0];
-          target_tap <= ahb_hwdata[25:16] > LAST_TAP ? LAST_TAP : ahb_hwdata[25:16];
         end
 
         WORD_SEARCH[4:0]: begin
@@ -280,7 +311,6 @@ module pdoa_ahb (
 
       WORD_LOOP[4:0]: begin
         register_data[5:0] = gain_shift;
-        register_data[25:16] = target_tap;
       end
 
       WORD_SEARCH[4:0]: begin
@@ -303,8 +333,9 @@ module pdoa_ahb (
 
   // Drive the response
   // During a fabric reset the slave shows ready and OKAY from the moment the
-  // reset is asserted, ahead of the first clock edge that clears the state.
-  assign ahb_hreadyout = !rst_n || bus_ready;
+  // reset is asserted, ahead of the first clock edge that clears the state, unless
+  // it holds a transfer for after the reset.
+  assign ahb_hreadyout = !held_pending && (!rst_n || bus_ready);
   assign ahb_hresp = rst_n && (bus_state == BUS_ERROR_FIRST || bus_state == BUS_ERROR_SECOND);
 
   always_comb begin
@@ -321,7 +352,6 @@ module pdoa_ahb (
   assign cfg_enable = enable;
   assign cfg_start_freq = start_freq;
   assign cfg_gain_shift = gain_shift;
-  assign cfg_target_tap = target_tap;
   assign cfg_window_start = window_start;
   assign cfg_window_log2 = window_log2;
   assign cfg_threshold = threshold;

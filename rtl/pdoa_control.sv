@@ -17,7 +17,6 @@ module pdoa_control
   input  logic                 enable,
   input  logic [FREQ_W-1:0]    cfg_start_freq,
   input  logic [5:0]           cfg_gain_shift,
-  input  logic [TAP_W-1:0]     cfg_target_tap,
   input  logic [TAP_W-1:0]     cfg_window_start,
   input  logic [3:0]           cfg_window_log2,
   input  logic [7:0]           cfg_threshold,
@@ -27,7 +26,6 @@ module pdoa_control
   // Configuration shadows
   output logic [FREQ_W-1:0]    start_freq,
   output logic [5:0]           gain_shift,
-  output logic [TAP_W-1:0]     target_tap,
   output logic [TAP_W-1:0]     window_start,
   output logic [3:0]           window_log2,
   output logic [7:0]           threshold,
@@ -146,7 +144,6 @@ module pdoa_control
     if (!rst_n) begin
       start_freq <= '0;
       gain_shift <= '0;
-      target_tap <= '0;
       window_start <= '0;
       window_log2 <= '0;
       threshold <= '0;
@@ -155,7 +152,6 @@ module pdoa_control
     end else begin
       start_freq <= cfg_start_freq;
       gain_shift <= cfg_gain_shift;
-      target_tap <= cfg_target_tap;
       window_start <= cfg_window_start;
       window_log2 <= cfg_window_log2;
       threshold <= cfg_threshold;

@@ -15,7 +15,6 @@ module pdoa_tracker
   // Configuration shadows
   input  logic [FREQ_W-1:0]         start_freq,
   input  logic [5:0]                gain_shift,
-  input  logic [TAP_W-1:0]          target_tap,
 
   // Multiplier inputs
   output logic signed [TRIG_W-1:0]  cosine,
@@ -30,17 +29,15 @@ module pdoa_tracker
   input  logic                      observe_valid,
   input  logic [TAP_W-1:0]          observe_tap,
   input  logic signed [DEROT_W-1:0] observe_i,
-  input  logic signed [DEROT_W-1:0] observe_q,
-  input  logic signed [SUM_W-1:0]   observe_sum_i,
-  input  logic signed [SUM_W-1:0]   observe_sum_q
+  input  logic signed [DEROT_W-1:0] observe_q
 );
 
   localparam logic [TAP_W-1:0] LAST_TAP = TAP_W'(TAPS - 1);
   localparam int METRIC_W = DEROT_W + 1;
-  localparam int OPERAND_W = SUM_W + 1;
-  localparam int CROSS_W = SUM_W + DEROT_W + 1;
-  localparam int ERROR_W = FREQ_W + 1;
-  localparam int FREQ_SUM_W = FREQ_W + 2;
+  localparam int OPERAND_W = DEROT_W + 1;
+  localparam int CROSS_W = 2 * DEROT_W + 1;
+  localparam int ERROR_W = CROSS_W + 1;
+  localparam int FREQ_SUM_W = ERROR_W + 1;
 
   // Preload sequence
   logic [1:0] preload_count;
@@ -55,8 +52,6 @@ module pdoa_tracker
   logic               lead_discard;
   logic               lead_first;
   logic               lead_last;
-  logic [FREQ_W-1:0]  symbol_freq;
-  logic [FREQ_W-1:0]  decision_freq;
   logic               wrap;
   logic [TAP_W-1:0]   tap_next;
   logic               discard_next;
@@ -67,7 +62,8 @@ module pdoa_tracker
   logic              pending_hold;
   logic              pending_skip;
   logic [FREQ_W-1:0] pending_freq;
-  logic              slip_blocked;
+  logic              last_slip;
+  logic              older_slip;
 
   // Table address stage, two samples ahead
   logic [1:0]       quadrant;
@@ -107,21 +103,29 @@ module pdoa_tracker
   logic [METRIC_W-1:0]       observed_metric;
   logic signed [DEROT_W-1:0] observed_i;
   logic signed [DEROT_W-1:0] observed_q;
-  logic signed [SUM_W-1:0]   observed_sum_i;
-  logic signed [SUM_W-1:0]   observed_sum_q;
   logic                      peak_empty;
   logic [METRIC_W-1:0]       peak_metric;
   logic [TAP_W-1:0]          peak_tap;
   logic signed [DEROT_W-1:0] peak_i;
   logic signed [DEROT_W-1:0] peak_q;
-  logic signed [SUM_W-1:0]   peak_sum_i;
-  logic signed [SUM_W-1:0]   peak_sum_q;
+
+  // Slip target, and the last peak with this symbol's sample at its tap
+  logic                      target_set;
+  logic [TAP_W-1:0]          slip_target;
+  logic [TAP_W-1:0]          follow_tap;
+  logic [TAP_W-1:0]          match_tap;
+  logic                      follow_hit;
+  logic signed [DEROT_W-1:0] follow_i;
+  logic signed [DEROT_W-1:0] follow_q;
+  logic signed [DEROT_W-1:0] last_peak_i;
+  logic signed [DEROT_W-1:0] last_peak_q;
 
   // Decision pipeline
   logic                        decision_start;
   logic                        iterate;
   logic [3:0]                  iteration_count;
   logic [3:0]                  decision_stage;
+  logic                        cross_void;
   logic signed [OPERAND_W-1:0] operand_i;
   logic signed [OPERAND_W-1:0] operand_neg_q;
   logic signed [OPERAND_W-1:0] operand_diff;
@@ -130,8 +134,8 @@ module pdoa_tracker
   logic signed [OPERAND_W-1:0] sign_term;
   logic signed [OPERAND_W-1:0] term;
   logic signed [CROSS_W-1:0]   cross_product;
-  logic signed [CROSS_W-1:0]   error;
-  logic signed [ERROR_W-1:0]   error_clamped;
+  logic signed [CROSS_W:0]     error_twice;
+  logic signed [ERROR_W-1:0]   error;
   logic signed [FREQ_SUM_W-1:0] freq_sum;
   logic signed [TAP_W:0]       tap_offset;
   logic signed [TAP_W:0]       tap_distance;
@@ -178,8 +182,6 @@ module pdoa_tracker
       lead_discard <= 1'b0;
       lead_first <= 1'b1;
       lead_last <= 1'b0;
-      symbol_freq <= start_freq;
-      decision_freq <= start_freq;
     end else if (step) begin
       lead_phase <= lead_phase + PHASE_W'(lead_freq_next);
       lead_tap <= tap_next;
@@ -189,10 +191,6 @@ module pdoa_tracker
       // The sample after the last tap starts a symbol and takes the pending word
       if (last_next && pending) begin
         lead_freq_next <= pending_freq;
-      end
-      if (wrap) begin
-        symbol_freq <= lead_freq_next;
-        decision_freq <= symbol_freq;
       end
     end
   end
@@ -264,7 +262,7 @@ module pdoa_tracker
     write_first <= trig_first;
   end
 
-  // Register chain A's sample, old sum and metric (edge 4)
+  // Register chain A's sample and metric (edge 4)
   assign absolute_i = observe_i[DEROT_W-1] ? -observe_i : observe_i;
   assign absolute_q = observe_q[DEROT_W-1] ? -observe_q : observe_q;
   assign metric = {1'b0, absolute_i} + {1'b0, absolute_q};
@@ -283,8 +281,6 @@ module pdoa_tracker
     observed_metric <= metric;
     observed_i <= observe_i;
     observed_q <= observe_q;
-    observed_sum_i <= observe_sum_i;
-    observed_sum_q <= observe_sum_q;
   end
 
   // Keep the first sample with the largest metric (edge 5)
@@ -302,8 +298,6 @@ module pdoa_tracker
       peak_tap <= observed_tap;
       peak_i <= observed_i;
       peak_q <= observed_q;
-      peak_sum_i <= observed_sum_i;
-      peak_sum_q <= observed_sum_q;
     end
   end
 
@@ -316,26 +310,68 @@ module pdoa_tracker
     end
   end
 
+  // Take the first symbol's peak as the slip target
+  always_ff @(posedge clk) begin
+    if (!rst_n || preload_init) begin
+      target_set <= 1'b0;
+    end else if (decision_start) begin
+      target_set <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decision_start && !target_set) begin
+      slip_target <= peak_tap;
+    end
+  end
+
+  // Follow the last peak's tap into the next symbol
+  // The next symbol's first sample is compared in the cycle that starts the
+  // decision, while the follow register still holds the tap before.
+  assign match_tap = decision_start ? peak_tap : follow_tap;
+  assign follow_hit = observed_valid && observed_tap == match_tap && (target_set || decision_start);
+
+  always_ff @(posedge clk) begin
+    if (decision_start) begin
+      follow_tap <= peak_tap;
+    end
+  end
+
+  // Keep the last peak sample and this symbol's sample at its tap
+  // A symbol in which that tap gets no sample (tap 0 after a skip) keeps zero.
+  always_ff @(posedge clk) begin
+    if (decision_start) begin
+      last_peak_i <= peak_i;
+      last_peak_q <= peak_q;
+      follow_i <= follow_hit ? observed_i : '0;
+      follow_q <= follow_hit ? observed_q : '0;
+    end else if (follow_hit) begin
+      follow_i <= observed_i;
+      follow_q <= observed_q;
+    end
+  end
+
   // Capture the cross product operands and the tap offset
   // The sign bit of each multiplier weighs -1024, so its term starts the sum negated.
   always_comb begin
-    case ({peak_q[DEROT_W-1], peak_i[DEROT_W-1]})
-      2'b10: sign_term = -OPERAND_W'(peak_sum_i);
-      2'b01: sign_term = OPERAND_W'(peak_sum_q);
-      2'b11: sign_term = OPERAND_W'(peak_sum_q) - OPERAND_W'(peak_sum_i);
+    case ({follow_q[DEROT_W-1], follow_i[DEROT_W-1]})
+      2'b10: sign_term = -OPERAND_W'(last_peak_i);
+      2'b01: sign_term = OPERAND_W'(last_peak_q);
+      2'b11: sign_term = OPERAND_W'(last_peak_q) - OPERAND_W'(last_peak_i);
       default: sign_term = '0;
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (decision_start) begin
-      operand_i <= OPERAND_W'(peak_sum_i);
-      operand_neg_q <= -OPERAND_W'(peak_sum_q);
-      operand_diff <= OPERAND_W'(peak_sum_i) - OPERAND_W'(peak_sum_q);
-      multiplier_q <= peak_q[DEROT_W-2:0];
-      multiplier_i <= peak_i[DEROT_W-2:0];
+      operand_i <= OPERAND_W'(last_peak_i);
+      operand_neg_q <= -OPERAND_W'(last_peak_q);
+      operand_diff <= OPERAND_W'(last_peak_i) - OPERAND_W'(last_peak_q);
+      multiplier_q <= follow_q[DEROT_W-2:0];
+      multiplier_i <= follow_i[DEROT_W-2:0];
       cross_product <= CROSS_W'(sign_term);
-      tap_offset <= $signed({1'b0, peak_tap}) - $signed({1'b0, target_tap});
+      cross_void <= !target_set || older_slip;
+      tap_offset <= target_set ? $signed({1'b0, peak_tap}) - $signed({1'b0, slip_target}) : '0;
     end else if (iterate) begin
       multiplier_q <= multiplier_q << 1;
       multiplier_i <= multiplier_i << 1;
@@ -343,7 +379,7 @@ module pdoa_tracker
     end
   end
 
-  // Add aI * sQ - aQ * sI one bit of the multipliers a cycle
+  // Add the last peak's I times this Q, less its Q times this I, one multiplier bit a cycle
   always_comb begin
     case ({multiplier_q[DEROT_W-2], multiplier_i[DEROT_W-2]})
       2'b10: term = operand_i;
@@ -371,10 +407,23 @@ module pdoa_tracker
     end
   end
 
-  // Scale the frequency error by the gain shift
+  // Scale the frequency error by the gain shift, rounding half up
+  // Twice the product is shifted first, so adding one and halving rounds it.
+  // The first symbol and a symbol that starts with a slip give no error, because
+  // their two samples are not one symbol apart.
   always_ff @(posedge clk) begin
     if (decision_stage[0]) begin
-      error <= cross_product >>> gain_shift;
+      if (cross_void) begin
+        error_twice <= '0;
+      end else begin
+        error_twice <= $signed({cross_product, 1'b0}) >>> gain_shift;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decision_stage[1]) begin
+      error <= ERROR_W'(((CROSS_W + 2)'(error_twice) + (CROSS_W + 2)'(1)) >>> 1);
     end
   end
 
@@ -391,23 +440,11 @@ module pdoa_tracker
     end
   end
 
-  // Clamp the error to 21 bits, which leaves the final clamp unchanged
-  always_ff @(posedge clk) begin
-    if (decision_stage[1]) begin
-      if (error > CROSS_W'((1 << FREQ_W) - 1)) begin
-        error_clamped <= ERROR_W'((1 << FREQ_W) - 1);
-      end else if (error < -CROSS_W'(1 << FREQ_W)) begin
-        error_clamped <= ERROR_W'(-(1 << FREQ_W));
-      end else begin
-        error_clamped <= ERROR_W'(error);
-      end
-    end
-  end
-
-  // Add the error to the word of the decided symbol
+  // Add the error to the word of the symbol after the decided one
+  // The decision is made early in that symbol, so the lead stage already runs on its word.
   always_ff @(posedge clk) begin
     if (decision_stage[2]) begin
-      freq_sum <= FREQ_SUM_W'($signed(decision_freq)) + FREQ_SUM_W'(error_clamped);
+      freq_sum <= FREQ_SUM_W'($signed(lead_freq_next)) + FREQ_SUM_W'(error);
     end
   end
 
@@ -416,10 +453,12 @@ module pdoa_tracker
   always_ff @(posedge clk) begin
     if (!rst_n || preload_init) begin
       pending <= 1'b0;
-      slip_blocked <= 1'b0;
+      last_slip <= 1'b0;
+      older_slip <= 1'b0;
     end else if (decision_stage[3]) begin
       pending <= 1'b1;
-      slip_blocked <= !slip_blocked && (tap_distance > 1 || tap_distance < -1);
+      last_slip <= !last_slip && (tap_distance > 1 || tap_distance < -1);
+      older_slip <= last_slip;
     end else if (step && wrap) begin
       pending <= 1'b0;
     end
@@ -427,8 +466,8 @@ module pdoa_tracker
 
   always_ff @(posedge clk) begin
     if (decision_stage[3]) begin
-      pending_hold <= !slip_blocked && (tap_distance > 1);
-      pending_skip <= !slip_blocked && (tap_distance < -1);
+      pending_hold <= !last_slip && (tap_distance > 1);
+      pending_skip <= !last_slip && (tap_distance < -1);
       if (freq_sum > FREQ_SUM_W'((1 << (FREQ_W - 1)) - 1)) begin
         pending_freq <= {1'b0, {(FREQ_W - 1){1'b1}}};
       end else if (freq_sum < -FREQ_SUM_W'(1 << (FREQ_W - 1))) begin

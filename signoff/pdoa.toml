@@ -121,7 +121,14 @@ sources.VSS = [
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
-reason = "each reset port reaches only the asynchronous pins of its own two-flop reset synchronizer"
+reason = "each reset port reaches only the asynchronous pins of its own two-flop reset synchronizer, and the fabric reset also a parallel first stage that tells the AHB slave of the release"
+
+# the slave holds an address phase taken in the last two cycles of its reset
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+gated_by = ["ahb_hready", "ahb_hsel", "ahb_htrans[1]", "u_ahb.held_pending", "u_fab_reset_sync.stage2"]
+reason = "u_ahb.held_pending is the second stage behind u_fab_reset_sync.release_seen; the bus's ready, select and transfer type of the same clock set it, and it clears itself on a waiting data phase while the port reset is low"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -130,7 +137,7 @@ reason = "the enable, its copy fed back from the core, the request and acknowled
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.start_freq", "u_ahb.gain_shift", "u_ahb.target_tap", "u_ahb.window_start", "u_ahb.window_log2", "u_ahb.threshold", "u_ahb.cal_offset", "u_ahb.angle_entry"]
+from = ["u_ahb.start_freq", "u_ahb.gain_shift", "u_ahb.window_start", "u_ahb.window_log2", "u_ahb.threshold", "u_ahb.cal_offset", "u_ahb.angle_entry"]
 reason = "the configuration is static while the enable or its core copy is set, and the core loads its shadows only after the synchronized enable rises"
 
 [[crossing]]

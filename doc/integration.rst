@@ -52,9 +52,10 @@ through lockup latches.
 clock. Each is released inside the block through a two-flop synchronizer,
 so the release needs two edges of its own clock before the logic leaves
 reset. You may reset either domain alone. The interface description gives
-the effect of each. Release the fabric bus master's reset no earlier than
-``fab_rst_n``: the AHB slave takes address phases from the third rising
-edge of ``fab_clk`` after ``fab_rst_n`` rises.
+the effect of each. The bus master may start a transfer in the first cycle
+after ``fab_rst_n`` rises: the AHB slave holds it with ``ahb_hreadyout``
+low until its own reset has ended. While ``fab_rst_n`` is low the master
+must drive IDLE, as AHB-Lite requires.
 
 Pins
 ----
@@ -88,7 +89,8 @@ Test
 ----
 
 Full scan has 12 chains of equal length (within one flop). ``scan_en`` is
-held at 0 in functional mode. The two reset synchronizers are the only
-registers outside the chains. Chain contents invert between flops, because
+held at 0 in functional mode. The five flops of the two reset
+synchronizers are the only registers outside the chains. Chain contents
+invert between flops, because
 the kit's scan flops have only an inverted output; the order and inversion
 of each chain are written by the flow to ``build/pdoa/place/scan_chains.txt``.

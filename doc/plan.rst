@@ -342,8 +342,11 @@ clock          period    domain
 
 The two clocks are asynchronous. In scan shift both are driven by one
 100 MHz tester clock. Each reset is asserted asynchronously and released
-through a two-flop synchronizer of its own domain; all other registers have
-a synchronous reset or none. Clock gates with their test enable on
+through a two-flop synchronizer of its own domain. The fabric's synchronizer
+has a third flop beside its first stage, which tells the AHB slave that the
+port has risen before its reset ends (interface description, Resets). All
+other registers have a synchronous reset or none, and only the
+synchronizers' flops stay off the scan chains. Clock gates with their test enable on
 ``scan_en`` stop the accumulators' sample and sum registers outside
 ACCUMULATE and DRAIN, the search, CORDIC and angle units outside their
 states, and the shadow and configuration registers outside loads and

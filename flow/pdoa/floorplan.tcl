@@ -30,11 +30,17 @@ set site_width [flow_um [$site_box getWidth]]
 set row_height [flow_um [$site_box getHeight]]
 set placed_area [expr {($cell_area + $scan_area) * $placement_growth}]
 set core_area [expr {($placed_area + $macro_area) / ($target_utilization - $tap_share)}]
-set core_width [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width * $core_aspect / $row_height)}]
+set sized_width [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
+set sized_height [expr {$row_height * round($sized_width * $core_aspect / $row_height)}]
 puts [format "floorplan: cells %.1f um2, %d flops (+%.1f um2 scan), placed %.1f um2, macros %.1f um2" \
   $cell_area $flops $scan_area $placed_area $macro_area]
-puts [format "floorplan: core %.2f x %.2f um for %.0f%% utilization" $core_width $core_height [expr {100 * $target_utilization}]]
+puts [format "floorplan: this netlist asks for a core of %.2f x %.2f um for %.0f%% utilization" \
+  $sized_width $sized_height [expr {100 * $target_utilization}]]
+
+# Keep the outline of the RTL freeze
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+puts [format "floorplan: core %.2f x %.2f um, fixed at RTL freeze" $core_width $core_height]
 
 # Make the die and the rows
 set core_left $core_margin

@@ -66,6 +66,10 @@ set target_utilization 0.52
 set placement_growth 1.055
 set tap_share 0.0044
 
+# Core fixed at RTL freeze from the sizing above on that netlist
+set frozen_core_width 162.972
+set frozen_core_height 130.41
+
 # Placement
 set placement_density 0.60
 

@@ -6,8 +6,8 @@ import sys
 
 import numpy as np
 
-from pdoa_model import (TAPS, HALF_TAPS, SUM_MAX, SUM_MIN, CORDIC_ANGLES, Config, Core, Samples,
-                        check_case, cordic_phase, summary_lines)
+from pdoa_model import (TAPS, HALF_TAPS, SUM_MAX, SUM_MIN, CORDIC_ANGLES, SLIP_NAMES, Config, Core,
+                        Samples, check_case, cordic_phase, derotate, summary_lines)
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 PULSE_WIDTH = 0.6
@@ -215,7 +215,9 @@ def write_case(directory, name, config, preambles, notes=(), registers=None, tra
     if trace:
         for p, result in enumerate(results):
             peaks = " ".join(str(entry["peak"]) for entry in result.symbols)
+            words = " ".join(str(entry["next_freq"]) for entry in result.symbols)
             lines.append(f"  preamble {p} tracker peak per symbol: {peaks}")
+            lines.append(f"  preamble {p} frequency word decided per symbol: {words}")
     write_file(directory, f"{name}.txt", "\n".join(lines) + "\n", "summary")
     for line in lines:
         print(line)
@@ -226,6 +228,15 @@ def write_case(directory, name, config, preambles, notes=(), registers=None, tra
         raise SystemExit(f"{name}: files disagree with the model in {', '.join(failures)}")
     print("  read back: files match the model", flush=True)
     return core, results
+
+
+def tap_distance(tap, target):
+    distance = (tap - target) % TAPS
+    return distance - TAPS if distance >= HALF_TAPS else distance
+
+
+def loop_gain(amplitude, gain_shift):
+    return amplitude ** 2 * 2 * np.pi * TAPS / 2 ** (20 + gain_shift)
 
 
 def require(condition, message):
@@ -240,8 +251,8 @@ def case_workload(directory):
     config = Config()
     preambles = []
     notes = []
-    for p in range(4):
-        paths = random_paths(rng, config.target_tap, rng.uniform(70.0, 95.0))
+    for p, tap in enumerate((16, 260, 700, 1000)):
+        paths = random_paths(rng, tap, rng.uniform(70.0, 95.0))
         carrier = rng.choice([-1, 1]) * rng.uniform(8.0, 30.0)
         pdoa = rng.uniform(-0.5, 0.5)
         block = synthesize(rng, 8 * TAPS, paths, pdoa=pdoa, carrier=per_sample(carrier),
@@ -254,7 +265,7 @@ def case_workload(directory):
 def case_start_freq(directory):
     rng = np.random.default_rng(102)
     config = Config(start_freq=-23456)
-    paths = random_paths(rng, config.target_tap, 85.0)
+    paths = random_paths(rng, 700, 85.0)
     block = synthesize(rng, 8 * TAPS, paths, pdoa=0.21,
                        carrier=per_sample(config.start_freq), noise=4.0)
     notes = [f"0: {describe(paths, 0.21, config.start_freq, 4.0)}"]
@@ -267,23 +278,36 @@ def case_drift(directory):
     symbols = 40
     rate = 0.25
     turn = 20 * TAPS
+    carrier = 12.0
 
     # move the paths later for 20 symbols, then back
     def drift(n):
         return rate * (np.minimum(n, turn) - np.maximum(n - turn, 0)) / TAPS
 
-    paths = random_paths(rng, config.target_tap, 90.0)
+    paths = random_paths(rng, 420, 90.0)
     block = synthesize(rng, symbols * TAPS, paths, pdoa=-0.17,
-                       carrier=per_sample(12.0), noise=4.0, drift=drift)
-    notes = [f"0: {describe(paths, -0.17, 12.0, 4.0)}; paths move {rate} taps a symbol "
+                       carrier=per_sample(carrier), noise=4.0, drift=drift)
+    notes = [f"0: {describe(paths, -0.17, carrier, 4.0)}; paths move {rate} taps a symbol "
              f"later for 20 symbols, then back"]
     _, results = write_case(directory, "drift", config, [Samples(block)], notes, trace=True)
     result = results[0]
+    target = result.symbols[0]["target"]
     kinds = {kind for _, kind in result.slips}
     require(kinds == {"hold", "skip"}, "drift must give both holds and skips")
     offsets = [entry["distance"] for entry in result.symbols]
     require(max(abs(offset) for offset in offsets) <= 2, "tracker lost the peak")
-    require(abs(result.peak_tap - config.target_tap) <= 1, "search peak off target")
+    require(abs(tap_distance(result.peak_tap, target)) <= 1,
+            f"search peak {result.peak_tap} off the target tap {target}")
+
+    # The weakest peak sample is the main path half a tap off its tap. Its loop gain g sets
+    # the band of 1 / (2 g) around the carrier word in which the loop stops pulling, and the
+    # start word of 0 lies inside it, so every word must stay in the band.
+    weakest = paths[1][1] * np.exp(-0.5 * (0.5 / PULSE_WIDTH) ** 2) * 511 / 128
+    band = 1 / (2 * loop_gain(weakest, config.gain_shift))
+    words = [entry["next_freq"] for entry in result.symbols]
+    print(f"  frequency words {min(words)} to {max(words)}, carrier word {carrier}, band {band:.1f}")
+    require(all(abs(word - carrier) <= band for word in words),
+            f"the frequency word must stay within {band:.1f} of the carrier word {carrier}")
 
 
 def case_saturation(directory):
@@ -296,8 +320,8 @@ def case_saturation(directory):
                        noise=3.0)
 
     # Put taps 16 and 17 on the corners of the 8-bit range in one chain at a time. At one
-    # eighth of a turn tap 17 adds about -720 to a component every symbol, and tap 16 keeps
-    # the tracker on the target.
+    # eighth of a turn tap 17 adds about -720 to a component every symbol, and tap 16 holds
+    # the tracker's peak.
     corners = {"A": [(-128, -128, 100, -100), (-128, -128, 100, -100)],
                "B": [(-100, -100, 127, -128), (-100, -100, 127, -128)]}
     preambles = []
@@ -331,8 +355,9 @@ def case_short(directory):
     config = Config()
     preambles = []
     notes = []
+    taps = (16, 40, 900, 16, 130, 16)
     for p, count in enumerate((8 * TAPS, 600, TAPS, TAPS - 1, 4500, 1)):
-        paths = random_paths(rng, config.target_tap, rng.uniform(70.0, 95.0))
+        paths = random_paths(rng, taps[p], rng.uniform(70.0, 95.0))
         pdoa = rng.uniform(-0.5, 0.5)
         carrier = rng.uniform(-20.0, 20.0)
         block = synthesize(rng, count, paths, pdoa=pdoa, carrier=per_sample(carrier), noise=4.0)
@@ -387,7 +412,7 @@ def case_edges(directory):
 
 def case_edges_wrap(directory):
     # Write W as 1023, which the register stores as 1015.
-    registers = Config(target_tap=100).registers()
+    registers = Config().registers()
     registers[2] |= 0x3FF
     config = Config.from_registers(registers)
     symbols = 64 * TAPS
@@ -415,28 +440,41 @@ def case_edges_wrap(directory):
 
 
 def case_target_wrap(directory):
-    # Write T as 1023 and N as 15, which the registers store as 1015 and 8.
+    # Write W as 1023 and N as 15, which the registers store as 1015 and 8, and junk in the
+    # bits that held the target tap, which the block must ignore.
     registers = Config().registers()
-    registers[1] |= 0x3FF << 16
-    registers[2] |= 0xF << 16
+    registers[1] |= 0x2C5 << 16
+    registers[2] |= 0x3FF | 0xF << 16
     config = Config.from_registers(registers)
-    symbols = 8 * TAPS
+    symbols = 8
     preambles = []
 
-    # peak two taps after the target across the wrap, then two before it
-    for tap in (1, 1013):
-        taps = {tap: (100, 0, 40, 60), (tap - 6) % TAPS: (30, 0, 12, 18)}
-        preambles.append(Samples(designed_block(taps), symbols))
+    # move the path across tap 0 after symbol 0, then back
+    for first, moved, back in ((TAPS - 1, 1, 1012), (0, TAPS - 2, 2)):
+        block = np.zeros((symbols, TAPS, 4), dtype=np.int64)
+        for symbol in range(symbols):
+            tap = first if symbol == 0 else moved if symbol < 4 else back
+            block[symbol, tap] = (100, 0, 40, 60)
+            block[symbol, (tap - 6) % TAPS] = (30, 0, 12, 18)
+        preambles.append(Samples(block.reshape(-1, 4)))
 
     notes = [
-        "0: T written as 1023, N as 15, peak sample at tap 1 gives a hold",
-        "1: peak sample at tap 1013 gives a skip",
+        "0: W written as 1023, N as 15, LOOP bits 25:16 as 0x2c5; path at tap 1015 in symbol 0, "
+        "at position 1 of 1016-sample blocks 1 to 3 and at 1012 of blocks 4 to 7",
+        "1: path at tap 0 in symbol 0, at position 1014 of blocks 1 to 3 and at 2 of blocks 4 to 7",
     ]
     _, results = write_case(directory, "target_wrap", config, preambles, notes, registers,
                             trace=True)
-    require(config.target_tap == TAPS - 1 and config.window_size == 8, "register clamps")
-    require(results[0].slips[:1] == [(0, "hold")], "hold across the wrap")
-    require(results[1].slips[:1] == [(0, "skip")], "skip across the wrap")
+    require(config.window_start == TAPS - 1 and config.window_size == 8, "register clamps")
+    require(config.gain_shift == Config().gain_shift, "LOOP bits 25:16 must not reach G")
+    for result, target, crossing in ((results[0], TAPS - 1, "hold"), (results[1], 0, "skip")):
+        entries = result.symbols
+        require({entry["target"] for entry in entries} == {target}, f"target tap {target} expected")
+        require({kind for _, kind in result.slips} == {"hold", "skip"}, "a hold and a skip expected")
+        across = [entry for entry in entries if entry["slip"]
+                  and (entry["peak"] < target) == (crossing == "hold")]
+        require(any(SLIP_NAMES[entry["slip"]] == crossing for entry in across),
+                f"{crossing} across tap 0 expected")
 
 
 def case_edges_n0(directory):
@@ -462,7 +500,7 @@ def case_edges_n0(directory):
 
 
 def case_edges_n8(directory):
-    config = Config(target_tap=200, window_start=900, window_size=8, threshold_factor=255)
+    config = Config(window_start=900, window_size=8, threshold_factor=255)
     rng = np.random.default_rng(107)
     preambles = []
 
@@ -492,8 +530,9 @@ def case_config(directory):
              -5000, -10000, -20000, -31000, -30000, -12000, -6000, -2000]
     slopes = [3000, 4000, 5000, 20000, 32767, -8000, -5000, -10000,
               -5000, -10000, -11000, -16000, -32768, 6000, 4000, 2000]
-    # A start frequency of 9 against a carrier of 0 keeps the loop busy.
-    config = Config(start_freq=9, gain_shift=17, target_tap=40, window_start=300,
+    # A start frequency of 9 against a carrier of 0 keeps the loop busy. At G = 13 the peak
+    # sample of about 350 gives g near 0.1, so the first errors round to -1.
+    config = Config(start_freq=9, gain_shift=13, window_start=300,
                     window_size=5, threshold_factor=112, calibration=0x1234,
                     angle_bases=bases, angle_slopes=slopes)
 
@@ -505,7 +544,7 @@ def case_config(directory):
     for p, (segment, fraction) in enumerate(targets):
         pdoa = segment * 4096 + fraction
         offset = -((pdoa + config.calibration) % 65536) / 65536
-        paths = random_paths(rng, config.target_tap, rng.uniform(80.0, 95.0))
+        paths = random_paths(rng, 40, rng.uniform(80.0, 95.0))
         block = synthesize(rng, TAPS, paths, pdoa=offset, noise=2.0, spread=0.0)
         preambles.append(Samples(block, 32 * TAPS))
         notes.append(f"{p}: {describe(paths, offset, 0.0, 2.0, config.calibration)}; "
@@ -514,6 +553,8 @@ def case_config(directory):
     _, results = write_case(directory, "config", config, preambles, notes)
     angles = [result.angle for result in results]
     require(32767 in angles and -32768 in angles, "angle map must clamp both ways")
+    for p, result in enumerate(results):
+        require(any(entry["error"] for entry in result.symbols), f"preamble {p}: the loop must move")
 
 
 def case_lanes(directory):
@@ -633,39 +674,131 @@ def case_cordic(directory):
 
 
 def case_loop_limits(directory):
-    # With G = 0 the cross product is the error. Each symbol's sample at the target tap is
-    # turned so that its derotated value stands an eighth of a turn from the old sum,
-    # alternately ahead and behind, so the sum grows, the error passes both 21-bit limits
-    # and the word clamps both ways.
+    # With G = 0 the cross product is the error. Each symbol's sample at the peak tap is turned
+    # a quarter turn from the last one, in runs of one sign, so the word clamps both ways.
     config = Config(gain_shift=0)
     symbols = 16
-    tap = config.target_tap
+    tap = 700
+    signs = [0, 1, 1, 1, 1, -1, -1, -1, -1, -1, -1, 1, 1, 1, -1, -1]
     block = np.zeros((symbols * TAPS, 4), dtype=np.int64)
+    sample = [127, 0]
+    last = None
     for symbol in range(symbols):
-        if symbol == 0:
-            block[tap] = (127, 0, 127, 0)
-            continue
-        core = Core(config)
-        result = core.run(Samples(block[:symbol * TAPS]))
-        words = [config.start_freq] + [entry["next_freq"] for entry in result.symbols]
-        word = [words[max(0, k - 1)] for k in range(symbol + 1)]
+        word = [config.start_freq] * 2
+        if symbol > 0:
+            result = Core(config).run(Samples(block[:symbol * TAPS]))
+            word += [entry["next_freq"] for entry in result.symbols]
 
-        # phase of the NCO at the target tap of this symbol
-        phase = word[0] * (TAPS - 1) + sum(word[k] * TAPS for k in range(1, symbol)) + word[symbol] * (tap + 1)
-        angle = 2 * np.pi * ((phase % (1 << 20)) >> 10) / 1024
-        old = complex(core.cir[0, tap], core.cir[1, tap])
-        turn = np.pi / 4 if symbol % 2 else -np.pi / 4
-        value = 127 * np.exp(1j * (np.angle(old) + turn + angle))
-        sample = [int(np.clip(np.rint(part), -128, 127)) for part in (value.real, value.imag)]
-        block[symbol * TAPS + tap] = sample + sample
+        # find the NCO phase at the tap in this symbol
+        n = symbol * TAPS + tap
+        index = (sum(word[m // TAPS] for m in range(1, n + 1)) % (1 << 20)) >> 10
 
-    notes = ["0: one tap at the target, turned an eighth of a turn from its old sum in every symbol"]
+        # turn the derotated sample a quarter turn from the last one
+        if symbol > 0:
+            value = 127 * np.exp(1j * (np.angle(last) + signs[symbol] * np.pi / 2
+                                       + 2 * np.pi * index / 1024))
+            sample = [int(np.clip(np.rint(part), -128, 127)) for part in (value.real, value.imag)]
+        block[n] = sample + sample
+        last = complex(*(int(part) for part in derotate(sample[0], sample[1], index)))
+
+    notes = [f"0: one tap at {tap}, turned a quarter turn from its last sample in every symbol, "
+             f"in runs of one sign {' '.join('+' if sign > 0 else '-' for sign in signs[1:])}"]
     _, results = write_case(directory, "loop_limits", config, [Samples(block)], notes, trace=True)
-    errors = [entry["error"] for entry in results[0].symbols]
-    words = [entry["next_freq"] for entry in results[0].symbols]
-    require(max(errors) >= 1 << 20 and min(errors) < -(1 << 20), "the error must pass both 21-bit limits")
+    entries = results[0].symbols
+    crosses = [entry["cross"] for entry in entries]
+    words = [entry["next_freq"] for entry in entries]
+    print(f"  cross products {crosses}")
+    require(all(np.sign(cross) == sign for cross, sign in zip(crosses, signs)), "cross product signs")
+    require(min(abs(cross) for cross in crosses[1:]) > 1 << 17, "the errors must be large")
     require(max(words) == (1 << 19) - 1 and min(words) == -(1 << 19), "the frequency word must clamp both ways")
     require(not results[0].slips, "the tracker must not slip")
+
+
+def case_loop_round(directory):
+    # At phase 0 the samples (32, 0) and (32, 16) derotate to (128, 0) and (128, 64), so the
+    # cross products of symbols 1 to 3 are 8192, -8192 and -8192, exactly half of 2^14.
+    config = Config()
+    symbols = 8
+    rows = [(32, 0), (32, 16), (32, 0), (32, -16), (32, 0), (32, 16), (32, 0), (32, -16)]
+    block = np.zeros((symbols, TAPS, 4), dtype=np.int64)
+    for symbol, (i, q) in enumerate(rows):
+        block[symbol, 300] = (i, q, q, i)
+    notes = [f"0: one tap at 300, samples {' '.join(f'({i}, {q})' for i, q in rows)} in symbols 0 to 7"]
+    _, results = write_case(directory, "loop_round", config, [Samples(block.reshape(-1, 4))], notes,
+                            trace=True)
+    entries = results[0].symbols
+    crosses = [entry["cross"] for entry in entries]
+    errors = [entry["error"] for entry in entries]
+    print(f"  cross products {crosses}, errors {errors}")
+    require(crosses[:4] == [0, 8192, -8192, -8192], "X must be 2^13 times 0, 1, -1 and -1")
+    require(errors[:4] == [0, 1, 0, 0], "halves must round up")
+    require(not results[0].slips, "the tracker must not slip")
+
+
+def case_reference(directory):
+    # The target tap comes from each preamble's first symbol, wherever the path lands.
+    rng = np.random.default_rng(110)
+    config = Config()
+    symbols = 64
+    preambles = []
+    notes = []
+    blocks = []
+    for p, tap in enumerate((260, 830)):
+        paths = random_paths(rng, tap, 90.0)
+        pdoa = rng.uniform(-0.5, 0.5)
+        block = synthesize(rng, TAPS, paths, pdoa=pdoa, noise=2.0)
+        blocks.append(block)
+        preambles.append(Samples(block, symbols * TAPS))
+        notes.append(f"{p}: {describe(paths, pdoa, 0.0, 2.0)}; one symbol repeated, no drift")
+
+    _, results = write_case(directory, "reference", config, preambles, notes)
+    for p, (tap, block, result) in enumerate(zip((260, 830), blocks, results)):
+        entries = result.symbols
+        require({entry["target"] for entry in entries} == {tap}, f"preamble {p}: target tap {tap}")
+        require({entry["peak"] for entry in entries} == {tap}, f"preamble {p}: tracker peak off tap {tap}")
+        require(not result.slips, f"preamble {p}: no slip may be decided")
+        require({entry["next_freq"] for entry in entries} == {0}, f"preamble {p}: the word must stay 0")
+
+        # check that every tap holds 64 times its derotated sample
+        core = Core(config)
+        core.run(preambles[p])
+        require(np.array_equal(core.cir, symbols * derotated(block.T)),
+                f"preamble {p}: the CIR must be {symbols} times one symbol")
+        require(result.peak_tap == tap, f"preamble {p}: search peak {result.peak_tap}")
+
+
+def case_loop_pull(directory):
+    # A path turning 0.1 rad a symbol near each end of the symbol, G = 12 for g near 0.24
+    rng = np.random.default_rng(111)
+    config = Config(gain_shift=12)
+    symbols = 48
+    carrier = 0.1 * (1 << 20) / (2 * np.pi * TAPS)
+    preambles = []
+    notes = []
+    for p, (tap, sign) in enumerate(((1, 1), (1014, -1))):
+        paths = [(float(tap), 100.0, rng.uniform())]
+        pdoa = rng.uniform(-0.5, 0.5)
+        block = synthesize(rng, symbols * TAPS, paths, pdoa=pdoa, carrier=per_sample(sign * carrier),
+                           noise=1.0)
+        preambles.append(Samples(block))
+        notes.append(f"{p}: {describe(paths, pdoa, sign * carrier, 1.0)}")
+
+    _, results = write_case(directory, "loop_pull", config, preambles, notes, trace=True)
+
+    # The path sits on its tap, so the peak sample has the full amplitude. The residual shrinks
+    # by a quarter or more a symbol, so by symbol 16 every word is within 1 / (2 g).
+    band = 1 / (2 * loop_gain(100.0 * 511 / 128, config.gain_shift))
+    for p, (tap, sign) in enumerate(((1, 1), (1014, -1))):
+        entries = results[p].symbols
+        words = [entry["next_freq"] for entry in entries]
+        require({entry["target"] for entry in entries} == {tap}, f"preamble {p}: target tap {tap}")
+        require(not results[p].slips, f"preamble {p}: no slip may be decided")
+        settled = words[16:]
+        print(f"  preamble {p}: words {min(settled)} to {max(settled)} decided from symbol 16, "
+              f"carrier word {sign * carrier:.2f}, band {band:.2f}")
+        require(all(abs(word - sign * carrier) <= band for word in settled),
+                f"preamble {p}: the word must settle within {band:.2f} of {sign * carrier:.2f}")
+
 
 CASES = {
     "workload": case_workload,
@@ -683,6 +816,9 @@ CASES = {
     "powers": case_powers,
     "cordic": case_cordic,
     "loop_limits": case_loop_limits,
+    "loop_round": case_loop_round,
+    "reference": case_reference,
+    "loop_pull": case_loop_pull,
 }
 
 

@@ -146,61 +146,89 @@ def test_angle_map():
     check(model.angle_map(5 * 4096 + 1, bases, slopes) == 99, "negative slope floor")
 
 
-def test_slip():
+def test_registers():
     config = Config()
-    for tap, kind, moved in ((18, "hold", 17), (14, "skip", 15)):
-        block = np.zeros((TAPS, 4), dtype=np.int64)
-        block[tap] = (100, 0, 0, 0)
-        block[TAPS - 1] = (0, 0, 3, 0)
-        core = Core(config)
-        result = core.run(Samples(block, 6 * TAPS - 1))
+    check(config.gain_shift == 14, f"reset G is {config.gain_shift}")
+
+    # check that the old target field of LOOP is ignored
+    words = config.registers()
+    check(words[1] == 14, f"LOOP reset word {words[1]:#x}")
+    words[1] = 0xA5 | 0x3FF << 16
+    decoded = Config.from_registers(words)
+    check(decoded.gain_shift == 0x25, f"G from LOOP {words[1]:#x} is {decoded.gain_shift}")
+    check(decoded.registers()[1] == 0x25, "LOOP keeps only G")
+
+
+def test_slip():
+    # Symbol 0 puts the peak at tap 16, the later symbols two taps away in sample time.
+    for moved, kind, settled in ((18, "hold", 17), (14, "skip", 15)):
+        block = np.zeros((6, TAPS, 4), dtype=np.int64)
+        block[0, 16] = (100, 0, 0, 0)
+        block[1:, moved] = (100, 0, 0, 0)
+        block[:, TAPS - 1] = (0, 0, 3, 0)
+        # The hold discards this sample, so it must reach neither the CIR nor the tracker.
+        block[3, 0] = (120, 0, 50, 0) if kind == "hold" else (0, 0, 0, 0)
+        core = Core(Config())
+        result = core.run(Samples(block.reshape(-1, 4), 6 * TAPS - 1))
         peaks = [entry["peak"] for entry in result.symbols]
 
-        # check decision after symbol 0, applied at symbol 2, none while pending
-        check(result.slips == [(0, kind)], f"{kind} slips {result.slips}")
-        check(peaks == [tap, tap] + [moved] * (len(peaks) - 2), f"{kind} peaks {peaks}")
-        check(int(core.cir[0, tap]) == 2 * 399, f"{kind} sum at tap {tap}")
-        check(int(core.cir[0, moved]) == 4 * 399, f"{kind} sum at tap {moved}")
-        if kind == "skip":
+        # check decision after symbol 1, applied at symbol 3, none while pending
+        check(result.slips == [(1, kind)], f"{kind} slips {result.slips}")
+        check(peaks == [16, moved, moved] + [settled] * (len(peaks) - 3), f"{kind} peaks {peaks}")
+        check({entry["target"] for entry in result.symbols} == {16}, f"{kind} target tap")
+        check(int(core.cir[0, 16]) == 399, f"{kind} sum at tap 16")
+        check(int(core.cir[0, moved]) == 2 * 399, f"{kind} sum at tap {moved}")
+        check(int(core.cir[0, settled]) == 3 * 399, f"{kind} sum at tap {settled}")
+        if kind == "hold":
+            check(len(peaks) == 5, f"hold symbols {len(peaks)}")
+            check(not np.any(core.cir[:, 0]), "discarded sample written to tap 0")
+            check(int(core.cir[2, 1015]) == 3 * 12 and int(core.cir[2, 1014]) == 2 * 12,
+                  f"hold chain B at taps 1014 and 1015: {core.cir[2, 1014]}, {core.cir[2, 1015]}")
+        else:
             # Tap 0 gets nothing in the skip symbol, then the last block sample in each later one.
-            check(int(core.cir[2, 0]) == 3 * 12, f"skip tap 0 sum {core.cir[2, 0]}")
+            check(len(peaks) == 6, f"skip symbols {len(peaks)}")
+            check(int(core.cir[2, 0]) == 2 * 12, f"skip tap 0 sum {core.cir[2, 0]}")
+            check(int(core.cir[2, 1015]) == 3 * 12, f"skip tap 1015 sum {core.cir[2, 1015]}")
 
 
 def reference_accumulate(config, block):
     """Sample by sample, as the specification reads."""
     cir = {}
-    tap = 0
-    symbol = 0
-    freq = config.start_freq
-    phase = 0
-    decisions = []
-    pending_slip = 0
-    peak = None
-    hold_next = False
+    # word and slip taken at the first sample of each symbol
+    schedule = {0: (config.start_freq, 0), 1: (config.start_freq, 0)}
+    words = []
+    slips = []
+    pending = None
+    seen = []
+    target = None
+    last_tap = None
+    last_peak = None
     log = []
+    symbol = -1
+    tap = TAPS - 1
+    phase = 0
     for n, row in enumerate(block):
+        # wrap after tap 1015, applying what was decided two symbols before
+        if tap == TAPS - 1:
+            symbol += 1
+            word, slip = schedule[symbol]
+            words.append(word)
+            slips.append(slip)
+            if pending == symbol:
+                pending = None
+            tap = None if slip == model.HOLD else 1 if slip == model.SKIP else 0
+        elif tap is None:
+            tap = 0
+        else:
+            tap += 1
         if n > 0:
-            # wrap after tap 1015
-            if tap == TAPS - 1 and not hold_next:
-                symbol += 1
-                peak = None
-                slip = 0
-                if symbol >= 2:
-                    freq, slip = decisions[symbol - 2]
-                if slip == model.HOLD:
-                    hold_next = True
-                    tap = None
-                else:
-                    tap = 1 if slip == model.SKIP else 0
-            elif hold_next:
-                hold_next = False
-                tap = 0
-            else:
-                tap += 1
-            phase = (phase + freq) % (1 << 20)
+            phase = (phase + words[symbol]) % (1 << 20)
 
+        # drop a held sample after its NCO step
         if tap is None:
             continue
+
+        # derotate, read, add, saturate, write
         c, s = model.cosine(phase >> 10), model.sine(phase >> 10)
         new = []
         for chain in (0, 2):
@@ -209,60 +237,185 @@ def reference_accumulate(config, block):
             new.append((q * c - i * s + 64) // 128)
         old = [0, 0, 0, 0] if symbol == 0 else cir[tap]
         cir[tap] = [min(SUM_MAX, max(SUM_MIN, o + d)) for o, d in zip(old, new)]
-        metric = abs(new[0]) + abs(new[1])
-        if peak is None or metric > peak[0]:
-            peak = (metric, tap, new[0], new[1], old[0], old[1])
+        seen.append((tap, new[0], new[1]))
+        if tap != TAPS - 1:
+            continue
 
-        # decide after tap 1015
-        if tap == TAPS - 1:
-            _, best, si, sq, ai, aq = peak
-            error = (ai * sq - aq * si) >> config.gain_shift
-            new_freq = min(model.FREQ_MAX, max(model.FREQ_MIN, freq + error))
-            distance = (best - config.target_tap) % TAPS
-            distance = distance - TAPS if distance >= TAPS // 2 else distance
-            request = model.HOLD if distance > 1 else model.SKIP if distance < -1 else 0
-            if pending_slip:
-                request = 0
-            pending_slip = request
-            decisions.append((new_freq, request))
-            log.append((best, new_freq, request))
-    return cir, log
+        # find the peak, the first of equal metrics
+        peak = None
+        for position, i, q in seen:
+            if peak is None or abs(i) + abs(q) > peak[0]:
+                peak = (abs(i) + abs(q), position, (i, q))
+        if symbol == 0:
+            target = peak[1]
+
+        # take this symbol's sample at the last peak tap, zero if the tap got none
+        follow = next(((i, q) for position, i, q in seen if position == last_tap), (0, 0))
+        seen = []
+
+        # decide frequency on the word in force during symbol k + 1
+        if symbol == 0 or slips[symbol] != 0:
+            cross = 0
+        else:
+            cross = last_peak[0] * follow[1] - last_peak[1] * follow[0]
+        error = math.floor(Fraction(cross, 2 ** config.gain_shift) + Fraction(1, 2))
+        following = schedule[symbol + 1][0]
+        new_freq = min(model.FREQ_MAX, max(model.FREQ_MIN, following + error))
+        last_tap, last_peak = peak[1], peak[2]
+
+        # decide slip
+        distance = (peak[1] - target) % TAPS
+        distance = distance - TAPS if distance >= TAPS // 2 else distance
+        request = model.HOLD if distance > 1 else model.SKIP if distance < -1 else 0
+        if pending is not None:
+            request = 0
+        elif request:
+            pending = symbol + 2
+        schedule[symbol + 2] = (new_freq, request)
+        log.append((peak[1], target, follow, cross, error, new_freq, request))
+    return cir, log, words, slips
+
+
+def moving_path(generator, start, rate, count):
+    n = np.arange(count)
+    position = start + rate * n / TAPS
+    offset = (n - position + TAPS // 2) % TAPS - TAPS // 2
+    amplitude = 90 * np.exp(-0.5 * (offset / 0.6) ** 2)
+    signal = amplitude * np.exp(2j * np.pi * (40 / (1 << 20)) * n)
+    noise = generator.normal(0, 3, size=(count, 4))
+    columns = [signal.real, signal.imag, 0.8 * signal.imag, -0.8 * signal.real]
+    return np.clip(np.rint(np.stack(columns, axis=1) + noise), -128, 127).astype(np.int64)
+
+
+def designed_symbols(rows):
+    """One symbol per entry, each a map of tap to sample, zero elsewhere."""
+    block = np.zeros((len(rows), TAPS, 4), dtype=np.int64)
+    for symbol, taps in enumerate(rows):
+        for tap, values in taps.items():
+            block[symbol, tap] = values
+    return block.reshape(-1, 4)
 
 
 def test_against_scalar_reference():
-    # A moving path, a carrier offset and a low gain shift exercise every decision.
     generator = np.random.default_rng(11)
-    count = 9 * TAPS + 300
-    n = np.arange(count)
-    stimuli = ((0.45, "hold", -30, 9), (-0.45, "skip", -30, 9),
-               (0.0, "clamp", model.FREQ_MAX - 5, 0), (0.0, "clamp", model.FREQ_MIN + 5, 0))
-    for rate, kind, start_freq, gain_shift in stimuli:
-        position = 20 + rate * n / TAPS
-        offset = (n % TAPS) - position
-        amplitude = 90 * np.exp(-0.5 * (offset / 0.6) ** 2)
-        signal = amplitude * np.exp(2j * np.pi * (40 / (1 << 20)) * n)
-        noise = generator.normal(0, 3, size=(count, 4))
-        columns = [signal.real, signal.imag, 0.8 * signal.imag, -0.8 * signal.real]
-        block = np.clip(np.rint(np.stack(columns, axis=1) + noise), -128, 127).astype(np.int64)
-        config = Config(start_freq=start_freq, gain_shift=gain_shift, target_tap=20)
+    count = 12 * TAPS + 300
 
-        # stale CIR from an earlier preamble must be overwritten
+    # Moving paths and a carrier offset exercise the slips, designed symbols the arithmetic.
+    stimuli = [
+        ("hold", Config(start_freq=-30, gain_shift=11), moving_path(generator, 20.0, 0.45, count)),
+        ("skip", Config(start_freq=-30, gain_shift=11), moving_path(generator, 20.0, -0.45, count)),
+        ("skip with p(k-1) = 0", Config(start_freq=25, gain_shift=11),
+         moving_path(generator, 2.2, -0.3, count)),
+        ("hold across tap 0", Config(start_freq=70, gain_shift=12),
+         moving_path(generator, 1014.8, 0.45, count)),
+        ("clamp high", Config(start_freq=model.FREQ_MAX - 5, gain_shift=0),
+         moving_path(generator, 300.0, 0.0, count)),
+        ("clamp low", Config(start_freq=model.FREQ_MIN + 5, gain_shift=0),
+         moving_path(generator, 300.0, 0.0, count)),
+        ("peak moves one tap", Config(),
+         designed_symbols([{300: (100, 0, 50, 0), 301: (20, 0, 10, 0)},
+                           {300: (60, 30, 30, 15), 301: (110, 0, 55, 0)},
+                           {300: (0, 50, 0, 25), 301: (-90, 40, -45, 20)},
+                           {300: (100, 0, 50, 0)}])),
+        ("half up", Config(gain_shift=5),
+         designed_symbols([{300: (3, 0, 3, 0)}, {300: (3, 1, 3, 1)},
+                           {300: (3, 0, 3, 0)}, {300: (3, -1, 3, -1)}])),
+    ]
+    for kind, config, block in stimuli:
+        # start from a stale CIR, which symbol 0 must overwrite
         core = Core(config)
         core.cir = generator.integers(SUM_MIN, SUM_MAX, size=core.cir.shape)
         result = core.run(Samples(block))
-        cir, log = reference_accumulate(config, block)
-        model_log = [(entry["peak"], entry["next_freq"], entry["slip"])
-                     for entry in result.symbols]
+        cir, log, words, slips = reference_accumulate(config, block)
+        model_log = [(entry["peak"], entry["target"], entry["follow"], entry["cross"], entry["error"],
+                      entry["next_freq"], entry["slip"]) for entry in result.symbols]
         check(model_log == log, f"{kind}: decisions differ from the scalar reference")
+        check([entry["freq"] for entry in result.symbols] == words[:len(log)],
+              f"{kind}: words in force differ from the scalar reference")
         reference = np.array([cir[tap] for tap in range(TAPS)], dtype=np.int64).T
         check(np.array_equal(core.cir, reference), f"{kind}: CIR differs from the scalar reference")
-        if kind == "clamp":
-            words = {entry[1] for entry in log}
-            bound = model.FREQ_MAX if start_freq > 0 else model.FREQ_MIN
-            check(bound in words, f"frequency never clamped at {bound}")
-        else:
-            check({name for _, name in result.slips} == {kind}, f"slips {result.slips}")
-        print(f"    slips {result.slips}, frequency words {[entry[1] for entry in log]}")
+
+        # check that the stimulus reaches the rule it is named for
+        peaks = [entry[0] for entry in log]
+        follows = [entry[2] for entry in log]
+        crosses = [entry[3] for entry in log]
+        errors = [entry[4] for entry in log]
+        decided = [entry[5] for entry in log]
+        check(all(cross == 0 for cross, slip in zip(crosses, slips) if slip), f"{kind}: X across a slip")
+        if kind in ("hold", "skip"):
+            check(any(crosses), f"{kind}: no frequency error")
+            check({name for _, name in result.slips} == {kind}, f"{kind}: slips {result.slips}")
+        if kind == "skip with p(k-1) = 0":
+            blank = [k for k in range(1, len(log)) if slips[k] == model.SKIP and peaks[k - 1] == 0]
+            check(log[0][1] >= 2 and blank, f"{kind}: no skip symbol after a peak at tap 0")
+            check(all(follows[k] == (0, 0) and crosses[k] == 0 for k in blank),
+                  f"{kind}: follow-up sample of tap 0 in a skip symbol must be zero")
+            print(f"    {kind}: skip symbols with p(k-1) = 0: {blank}")
+        if kind == "hold across tap 0":
+            check(log[0][1] == TAPS - 1 and any(entry[6] == model.HOLD and entry[0] < 2 for entry in log),
+                  f"{kind}: no hold across tap 0")
+        if kind.startswith("clamp"):
+            bound = model.FREQ_MAX if kind == "clamp high" else model.FREQ_MIN
+            check(bound in decided, f"frequency never clamped at {bound}")
+            check(errors == crosses, f"{kind}: E must equal X at G = 0")
+        if kind == "peak moves one tap":
+            # Tap 300 of symbols 1 and 2 gives 399 x 120, tap 301 gives 439 x 160.
+            check(peaks == [300, 301, 301, 300], f"{kind}: peaks {peaks}")
+            check(crosses[:3] == [0, 47880, 70240], f"{kind}: X {crosses[:3]}")
+            check(errors[:3] == [0, 3, 4], f"{kind}: E {errors[:3]}")
+        if kind == "half up":
+            # X is 48 = 1.5 x 2^5 or its negative, which must round to 2 and -1.
+            check(crosses == [0, 48, -48, -48], f"{kind}: X {crosses}")
+            check(errors == [0, 2, -1, -1], f"{kind}: E {errors}")
+            check(decided == [0, 2, 1, 0], f"{kind}: words {decided}")
+        if not result.slips:
+            check(not any(slips), f"{kind}: slips applied but none decided")
+        print(f"    {kind}: R {log[0][1]}, slips {result.slips}, X {crosses[:6]}..., "
+              f"frequency words {decided}")
+
+
+def loop_words(gain_shift, carrier, tap=300, amplitude=100, symbols=64):
+    """Words in force during each symbol for one path turning at the carrier word."""
+    n = np.arange(symbols * TAPS)
+    at = n % TAPS == tap
+    turn = 2 * np.pi * carrier * n[at] / (1 << 20) + 0.7
+    i = np.rint(amplitude * np.cos(turn)).astype(np.int64)
+    q = np.rint(amplitude * np.sin(turn)).astype(np.int64)
+    block = np.zeros((len(n), 4), dtype=np.int64)
+    block[at] = np.stack([i, q, i, q], axis=1)
+    result = Core(Config(start_freq=0, gain_shift=gain_shift)).run(Samples(block))
+    check(not result.slips, f"loop: slips {result.slips}")
+    return [entry["freq"] for entry in result.symbols] + [result.symbols[-1]["next_freq"]]
+
+
+def check_convergence(gain_shift, sign, amplitude=100, settle=16):
+    # A turn of 0.1 rad a symbol, against a start frequency of 0
+    carrier = sign * 0.1 * (1 << 20) / (2 * math.pi * TAPS)
+    magnitude = amplitude * 511 / 128
+    gain = magnitude ** 2 * 2 * math.pi * TAPS / 2 ** (20 + gain_shift)
+    band = 1 / (2 * gain)
+    words = loop_words(gain_shift, carrier, amplitude=amplitude)
+    residual = [abs(carrier - word) for word in words]
+    print(f"    G {gain_shift}, g {gain:.3f}, band {band:.2f}, carrier word {carrier:.2f}, words {words}")
+
+    # Rounding stops the loop within 1 / (2 g) of the carrier word, on either side of it.
+    late = residual[settle:]
+    check(max(late) <= band, f"loop at G {gain_shift}, carrier {carrier:.2f}: words "
+                             f"{sorted(set(words[settle:]))} after symbol {settle} leave the band of {band:.2f}")
+
+    # check that the residual falls and then never grows outside the band
+    fallen = next((k for k, value in enumerate(residual) if value < residual[0] / 2), None)
+    check(fallen is not None, f"loop at G {gain_shift}: residual never halved")
+    if fallen is not None:
+        growth = [k for k in range(fallen + 1, len(residual))
+                  if residual[k] > max(residual[k - 1], band)]
+        check(not growth, f"loop at G {gain_shift}: residual grows at symbols {growth[:4]}, "
+                          f"to {max([residual[k] for k in growth], default=0):.1f}")
+
+
+def test_loop_convergence():
+    for sign in (1, -1):
+        check_convergence(12, sign)
 
 
 def test_search():
@@ -283,8 +436,8 @@ def test_search():
     check(result.lead_tap == 969, f"lead at j_peak - 63 is {result.lead_tap}")
 
 
-TESTS = [test_sine_table, test_derotation, test_angle_map, test_cordic, test_search,
-         test_slip, test_against_scalar_reference, test_saturation]
+TESTS = [test_sine_table, test_derotation, test_angle_map, test_registers, test_cordic, test_search,
+         test_slip, test_against_scalar_reference, test_loop_convergence, test_saturation]
 
 
 def main():

@@ -16,8 +16,14 @@ module pdoa_tb;
   localparam int READY_AFTER_RESET = 34;
   localparam int READY_AFTER_ENABLE = 45;
 
-  // the slave takes address phases from the third fabric edge after the reset is released
+  // The fabric reset ends at the second fabric edge after fab_rst_n rises. An address phase taken at the first or
+  // second edge is held and served as if taken at the third.
   localparam int FAB_RESET_EDGES = 2;
+
+  // what the master offers in the last fabric cycle of a reset
+  localparam int OFFER_RANDOM = 0;
+  localparam int OFFER_NONE = 1;
+  localparam int OFFER_CTRL_WRITE = 2;
 
   // case storage
   localparam int RX_WORDS = 1 << 22;
@@ -386,6 +392,8 @@ module pdoa_tb;
   longint      rsp_accept_core [SLOTS];
   longint      rsp_accept_fab [SLOTS];
   longint      rsp_done_core [SLOTS];
+  longint      rsp_done_fab [SLOTS];
+  longint      rsp_serve_core [SLOTS];
 
   int          ahb_posted = 0;
   int          ahb_next = 0;
@@ -395,13 +403,13 @@ module pdoa_tb;
   bit          error_first = 1'b0;
   int          wait_states = 0;
   int          foreign_left = 0;
-  int          fab_reset_edges = 0;
   longint      fab_release_edge = 0;
   logic        bus_foreign = 1'b0;
   logic        foreign_ready = 1'b1;
-  bit          early_write = 1'b0;
-  logic [15:0] early_address = '0;
-  logic [31:0] early_data = '0;
+  int          reset_offer = OFFER_RANDOM;
+  bit          stray_phase = 1'b0;
+  bit          stray_waited = 1'b0;
+  int          stray_count = 0;
   event        ahb_done_event;
   event        ahb_accept_event;
 
@@ -416,11 +424,15 @@ module pdoa_tb;
 
   always @(negedge fab_clk) ahb_drive();
 
-  // Reads of STATUS and CIR cross to the core and may insert wait states. The specification leaves open how a
-  // transfer in the first cycles after a fabric reset is answered, so wait states are taken there too.
+  // Only reads of STATUS and CIR, which cross to the core, may insert wait states.
   function automatic bit may_wait(input int slot);
-    if (rsp_accept_fab[slot] < fab_release_edge + 3) return 1'b1;
     return !req_write[slot] && (req_addr[slot][15:2] == ADDR_STATUS[15:2] || req_addr[slot][15:14] == 2'b01);
+  endfunction
+
+  // A transfer taken at the first or second edge after the fabric reset rises is held until the third.
+  function automatic bit held(input int slot);
+    return req_ours[slot] && req_trans[slot] == HTRANS_NONSEQ && rsp_accept_fab[slot] >= fab_release_edge &&
+           rsp_accept_fab[slot] <= fab_release_edge + FAB_RESET_EDGES - 1;
   endfunction
 
   task automatic ahb_complete(input int slot, input bit error);
@@ -428,6 +440,7 @@ module pdoa_tb;
     rsp_error[slot] = error;
     rsp_rdata[slot] = ahb_hrdata;
     rsp_done_core[slot] = core_cycle;
+    rsp_done_fab[slot] = fab_cycle;
     data_ticket = -1;
     -> ahb_done_event;
   endtask
@@ -439,38 +452,69 @@ module pdoa_tb;
     rsp_done[slot] = 1'b1;
     rsp_aborted[slot] = 1'b1;
     rsp_error[slot] = 1'b0;
+    rsp_done_fab[slot] = fab_cycle;
     -> ahb_done_event;
   endtask
 
   task automatic ahb_sample();
     logic ready_now;
     int   slot;
+    bit   stray_edge;
     ready_now = ahb_hready;
 
-    // abandon transfers in a fabric reset
+    // A transfer offered in a fabric reset, against the AHB-Lite rule, gets one wait state and then OKAY.
+    stray_edge = stray_phase;
+    if (stray_phase) begin
+      if (monitors_on) begin
+        if ({ahb_hreadyout, ahb_hresp} !== (stray_waited ? 2'b10 : 2'b00))
+          fail($sformatf("transfer offered in the fabric reset: hreadyout %b hresp %b at the %s edge after it, %s expected",
+                         ahb_hreadyout, ahb_hresp, stray_waited ? "second" : "first",
+                         stray_waited ? "OKAY" : "one wait state"));
+        check_count++;
+      end
+      if (stray_waited) begin
+        stray_phase = 1'b0;
+        stray_count++;
+      end
+      stray_waited = 1'b1;
+    end
+
+    // Keep the slave idle in a fabric reset, from its first edge, and end every transfer there without effect.
     if (fab_rst_n !== 1'b1) begin
-      if (monitors_on && fab_reset_edges > 0) begin
+      if (monitors_on && !stray_edge) begin
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
           fail($sformatf("AHB slave not idle during the fabric reset: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
         check_count++;
       end
-      fab_reset_edges++;
       ahb_abort(address_ticket);
       ahb_abort(data_ticket);
       address_ticket = -1;
       data_ticket = -1;
       data_foreign = 1'b0;
       error_first = 1'b0;
+
+      // note a transfer offered against the rule
+      if (!stray_phase && ahb_hsel === 1'b1 && ahb_htrans === HTRANS_NONSEQ && ready_now === 1'b1) begin
+        stray_phase = 1'b1;
+        stray_waited = 1'b0;
+      end
       return;
     end
-    fab_reset_edges = 0;
 
-    // check our data phase
-    if (data_ticket >= 0 && !data_foreign) begin
+    // check our data phase, which cannot overlap a stray one
+    if (stray_edge) begin
+      if (data_ticket >= 0) fail("bench: AHB data phase overlap");
+    end else if (data_ticket >= 0 && !data_foreign) begin
       slot = data_ticket % SLOTS;
       if ($isunknown({ahb_hreadyout, ahb_hresp}))
         fail($sformatf("AHB response unknown: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
-      if (req_trans[slot] != HTRANS_NONSEQ) begin
+      if (held(slot) && fab_cycle <= fab_release_edge + FAB_RESET_EDGES) begin
+        if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)
+          fail($sformatf("transfer to %h taken at edge %0d after the fabric reset: hreadyout %b hresp %b at edge %0d, %s",
+                         req_addr[slot], rsp_accept_fab[slot] - fab_release_edge + 1, ahb_hreadyout, ahb_hresp,
+                         fab_cycle - fab_release_edge + 1, "held expected"));
+        if (fab_cycle == fab_release_edge + FAB_RESET_EDGES) rsp_serve_core[slot] = core_cycle;
+      end else if (req_trans[slot] != HTRANS_NONSEQ) begin
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) fail("IDLE transfer not answered with OKAY at once");
         ahb_complete(slot, 1'b0);
       end else begin
@@ -514,16 +558,17 @@ module pdoa_tb;
       foreign_left = req_waits[slot];
       rsp_accept_core[slot] = core_cycle;
       rsp_accept_fab[slot] = fab_cycle;
+      rsp_serve_core[slot] = core_cycle;
       -> ahb_accept_event;
     end
   endtask
 
-  task automatic ahb_drive_idle(input bit phantom);
+  task automatic ahb_drive_idle(input bit stray);
     logic [15:0] addresses [6];
     addresses = '{ADDR_CTRL, ADDR_STATUS, 16'h0008, 16'h0014, 16'h0040, ADDR_CIR};
     ahb_hsel = 1'($urandom_range(0, 1));
     ahb_haddr = addresses[$urandom_range(0, 5)];
-    ahb_htrans = phantom ? HTRANS_NONSEQ : HTRANS_IDLE;
+    ahb_htrans = stray ? HTRANS_NONSEQ : HTRANS_IDLE;
     ahb_hwrite = 1'($urandom_range(0, 1));
     ahb_hsize = 3'd2;
     ahb_hburst = 3'($urandom_range(0, 7));
@@ -533,16 +578,15 @@ module pdoa_tb;
   task automatic ahb_drive();
     int slot;
 
-    // During a fabric reset, offer transfers that the slave must ignore; after it, wait for the synchronizer.
-    if (fab_rst_n !== 1'b1 || fab_cycle < fab_release_edge + 1) begin
+    // During a fabric reset, offer transfers that the slave must end without effect.
+    if (fab_rst_n !== 1'b1) begin
       bus_foreign = 1'b0;
       foreign_ready = 1'b1;
       ahb_hwdata = $urandom();
-      ahb_drive_idle(1'b1);
-      // Offer a planned write at the second edge after the release, which the slave must still ignore
-      if (early_write && fab_rst_n === 1'b1 && fab_cycle == fab_release_edge) begin
+      ahb_drive_idle(reset_offer != OFFER_NONE);
+      if (reset_offer == OFFER_CTRL_WRITE) begin
         ahb_hsel = 1'b1;
-        ahb_haddr = early_address;
+        ahb_haddr = ADDR_CTRL;
         ahb_hwrite = 1'b1;
       end
       return;
@@ -558,11 +602,8 @@ module pdoa_tb;
       foreign_ready = 1'b1;
     end
     if (data_ticket >= 0 && req_write[data_ticket % SLOTS]) ahb_hwdata = req_wdata[data_ticket % SLOTS];
+    else if (stray_phase) ahb_hwdata = '1;
     else ahb_hwdata = $urandom();
-    if (early_write && fab_cycle == fab_release_edge + 1) begin
-      ahb_hwdata = early_data;
-      early_write = 1'b0;
-    end
 
     // drive the address phase
     if (address_ticket < 0 && ahb_next < ahb_posted) begin
@@ -771,7 +812,7 @@ module pdoa_tb;
 
     // Send the first count generated samples; a short preamble unless it is dropped.
     static task send_generated(input int count, input int kind);
-      if (count >= TAPS) fail("bench: generated preambles must be short");
+      if (count >= TAPS && kind != EXPECT_NONE) fail("bench: generated preambles with a result must be short");
       plan_kind = kind;
       plan_body = 61'(1) << 58;
       plan_searched = 1'b0;
@@ -877,10 +918,7 @@ module pdoa_tb;
       logic [3:0] size;
       case (index)
         0: return {12'h0, value[19:0]};
-        1: begin
-          tap = (value[25:16] > 10'd1015) ? 10'd1015 : value[25:16];
-          return {6'h0, tap, 10'h0, value[5:0]};
-        end
+        1: return {26'h0, value[5:0]};
         2: begin
           tap = (value[9:0] > 10'd1015) ? 10'd1015 : value[9:0];
           size = (value[19:16] > 4'd8) ? 4'd8 : value[19:16];
@@ -894,7 +932,7 @@ module pdoa_tb;
     static function logic [31:0] cfg_reset_value(input int index);
       case (index)
         0: return 32'h0;
-        1: return {6'h0, 10'd16, 10'h0, 6'd20};
+        1: return 32'd14;
         2: return {8'd64, 4'h0, 4'd6, 6'h0, 10'd512};
         3: return 32'h0;
         default: return {16'h1000, 16'((index - 4) * 4096)};
@@ -951,12 +989,27 @@ module pdoa_tb;
 
     static task ctrl_written(input int ticket, input bit value);
       if (value && !enable_bit) begin
-        ready_at = rsp_accept_core[ticket % SLOTS] + READY_AFTER_ENABLE;
+        ready_at = rsp_serve_core[ticket % SLOTS] + READY_AFTER_ENABLE;
         overrun_count = 0;
         overrun_known = 1'b1;
       end
       enable_bit = value;
       ctrl_settle_fab = fab_cycle + 8;
+    endtask
+
+    // Set enable and write a configuration register in the next address phase, which must be refused.
+    static task enable_with_write(input int index, input logic [31:0] ctrl_value);
+      int          tickets [2];
+      logic [31:0] value;
+      value = cfg_model[index] ^ 32'h0000_5A5A;
+      post_write(ADDR_CTRL, ctrl_value, tickets[0]);
+      post_write(cfg_address(index), value, tickets[1]);
+      check_response(tickets[0], RESP_OKAY, '0, '0, $sformatf("write %h to CTRL", ctrl_value));
+      ctrl_written(tickets[0], ctrl_value[0]);
+      check_response(tickets[1], RESP_ERROR, '0, '0,
+                     $sformatf("write %h to configuration register %0d right behind the enable", value, index));
+      if (rsp_accept_fab[tickets[1] % SLOTS] != rsp_accept_fab[tickets[0] % SLOTS] + 1)
+        fail("bench: configuration write not right behind the CTRL write");
     endtask
 
     // Wait until the core enable seen has followed CTRL.enable, and check CTRL.
@@ -1134,12 +1187,20 @@ module pdoa_tb;
       cfg_model_reset();
     endtask
 
-    // Release the fabric reset just before a falling fabric edge, so the master can offer a transfer in the first cycle the slave takes.
-    static task fab_reset_release(output longint first_edge);
+    // Release the fabric reset just before a falling fabric edge, so that a transfer posted on return has its
+    // address phase at the first edge after the release. The offer sets what the master drives in the last cycle,
+    // after an IDLE cycle that lets an earlier stray transfer end.
+    static task fab_reset_release(input int offer, output longint first_edge);
       fab_wait(1);
+      reset_offer = OFFER_NONE;
+      fab_wait(1);
+      reset_offer = offer;
+      fab_wait(1);
+      if (offer == OFFER_CTRL_WRITE && !stray_phase) fail("bench: the CTRL write in the reset was not taken");
       #2.4 fab_rst_n = 1'b1;
+      reset_offer = OFFER_RANDOM;
       fab_release_edge = fab_cycle + 1;
-      first_edge = fab_release_edge + FAB_RESET_EDGES;
+      first_edge = fab_release_edge;
       ctrl_settle_fab = fab_cycle + 8;
     endtask
 
@@ -1231,11 +1292,19 @@ module pdoa_tb;
       cir_check_case(name);
     endtask
 
+    // Run a further case after the first, without a reset.
+    static task run_next_case(input string name);
+      switch_case(name);
+      watchdog_cycles = core_cycle + 3 * case_samples + 2_000_000;
+      run_whole_case();
+      cir_check_case(name);
+    endtask
+
     static task run_drift();
       run_single_case("drift");
-      switch_case("target_wrap");
-      run_whole_case();
-      cir_check_case("target_wrap");
+      run_next_case("target_wrap");
+      run_next_case("reference");
+      run_next_case("loop_pull");
     endtask
 
     static task run_edges();
@@ -1272,10 +1341,11 @@ module pdoa_tb;
 
     static task run_short();
       bit accepting;
+      int dropped;
+      int whole;
       start_case("short");
       watchdog_cycles = core_cycle + 4_000_000;
       run_whole_case();
-      cir_check_case("short");
 
       // hold a result with res_ready low
       note("result held with res_ready low");
@@ -1351,6 +1421,41 @@ module pdoa_tb;
       end
       ready_mode = READY_HIGH;
       run_case_preamble(2);
+
+      // find a dropped preamble of two symbols or more, and the last whole preamble of the case
+      dropped = -1;
+      whole = -1;
+      for (int p = 0; p < case_preambles; p++) begin
+        if (dropped < 0 && case_count[p] >= 2 * TAPS) dropped = p;
+        if (case_count[p] >= TAPS) whole = p;
+      end
+      if (dropped < 0) fail("case short: no preamble of two symbols");
+
+      // The tracker must keep its preload while a dropped preamble runs on after the take.
+      note($sformatf("result taken during dropped case preamble %0d, then case preambles %0d to %0d", dropped, whole,
+                     case_preambles - 1));
+      ready_mode = READY_LOW;
+      wait_ready();
+      send_case(2, EXPECT_DUE);
+      core_wait(DEADLINE + 20);
+      if (res_valid !== 1'b1) fail("result not offered");
+      if (overrun_count < 255) overrun_count++;
+      fork
+        send_case(dropped, EXPECT_NONE);
+        begin
+          core_wait(2500);
+          ready_mode = READY_HIGH;
+          core_wait(200);
+          status_check(IDLE, 1, 1, "STATUS while the dropped preamble runs on");
+        end
+      join
+      if (expect_kind != EXPECT_NONE) fail("held result was not taken");
+      if (last_take_cycle + 500 > fall_cycle) fail("bench: result taken too late in the dropped preamble");
+      note($sformatf("result taken %0d samples before the dropped preamble ended", fall_cycle - last_take_cycle));
+      status_idle_check("STATUS after the dropped case preamble");
+      for (int p = whole; p < case_preambles; p++) run_case_preamble(p);
+      status_idle_check("STATUS after the case preambles");
+      cir_check_case("short");
     endtask
 
     // registers, enable and calibration
@@ -1435,11 +1540,22 @@ module pdoa_tb;
       end
       ctrl_check("CTRL after foreign transfers");
 
-      // Write ones to CTRL, whose other bits are read only and must ignore them.
-      note("case configuration and enable");
+      // refuse a configuration write right behind the enable write, for every register
+      note("configuration writes right behind the CTRL write that sets enable");
       write_case_config();
-      ctrl_write(32'hFFFF_FFFF);
+      for (int i = 0; i < CFG_REGISTERS; i++) begin
+        enable_with_write(i, 32'h1);
+        ctrl_write(32'h0);
+        ctrl_settle();
+      end
+      cfg_check_all();
+
+      // Write ones to CTRL, whose other bits are read only and must ignore them. The refused CAL write behind it
+      // would change the PDoA of the next result.
+      note("case configuration and enable");
+      enable_with_write(3, 32'hFFFF_FFFF);
       ctrl_settle();
+      cfg_check_all();
       status_idle_check("STATUS once enabled");
 
       // write the configuration while enabled
@@ -1511,7 +1627,7 @@ module pdoa_tb;
       ctrl_settle();
       fab_reset_assert();
       fab_wait(6);
-      fab_reset_release(first_edge);
+      fab_reset_release(OFFER_RANDOM, first_edge);
       fab_wait(3);
       cfg_check_all();
       ctrl_settle();
@@ -1854,6 +1970,10 @@ module pdoa_tb;
 
     static task run_core_reset();
       int          ticket;
+      int          tickets [12];
+      int          after;
+      int          last;
+      int          first_tap;
       longint      edge0;
       longint      first_edge;
       logic [31:0] want;
@@ -1875,12 +1995,26 @@ module pdoa_tb;
           read_expect(ADDR_STATUS, RESP_ERROR, '0, '0, "STATUS during the core reset");
           read_expect(cir_address(1, 100, 1), RESP_ERROR, '0, '0, "CIR during the core reset");
           write_expect(ADDR_CTRL, 32'h1, RESP_OKAY, "CTRL write during the core reset");
+
+          // Queue configuration writes that run from the reset into the first fabric cycles after it.
+          for (int i = 0; i < 12; i++)
+            post_write(cfg_address(i * 7 % CFG_REGISTERS), cfg_model[i * 7 % CFG_REGISTERS] ^ 32'h5A5A, tickets[i]);
+          ahb_wait(tickets[3]);
           core_reset_release(first_edge);
+          after = 0;
+          for (int i = 0; i < 12; i++) begin
+            check_response(tickets[i], RESP_ERROR, '0, '0, $sformatf("configuration register %0d written %s",
+                           i * 7 % CFG_REGISTERS, "around the end of a core reset"));
+            if (rsp_accept_core[tickets[i] % SLOTS] > first_edge) after++;
+          end
+          if (after < 6) fail("bench: too few configuration writes after the core reset");
+          note($sformatf("configuration writes refused: 12, of which %0d after the release", after));
         end
       join
       core_wait(2 * DEADLINE);
       ctrl_check("CTRL after the core reset");
       learn_overrun(1, "STATUS after the core reset");
+      cfg_check_all();
       run_case_preamble(1);
 
       // reset the core during a search
@@ -1976,20 +2110,60 @@ module pdoa_tb;
       end
       ctrl_write(32'h1);
       run_case_preamble(6);
+
+      // The tracker must keep its preload while the samples of an aborted preamble run on after the release.
+      note("core reset in a preamble that runs on for hundreds of cycles after the release");
+      generate_samples(3000);
+      wait_ready();
+      fork
+        send_generated(3000, EXPECT_NONE);
+        begin
+          core_wait(1500);
+          core_reset_assert();
+          core_wait(8);
+          core_reset_release(first_edge);
+          core_wait(200);
+          overrun_known = 1'b0;
+          status_check(IDLE, 1, 1, "STATUS while the aborted preamble runs on");
+        end
+      join
+      if (fall_cycle < first_edge + 500) fail("bench: the preamble ended too soon after the core reset");
+      note($sformatf("rx_valid stayed high for %0d cycles after the core reset", fall_cycle - first_edge));
+      learn_overrun(1, "STATUS after the preamble that ran through the core reset");
+      last = case_preambles - 1;
+      run_case_preamble(last);
+      first_tap = case_peak[last] < 24 ? 0 : (case_peak[last] > TAPS - 24 ? TAPS - 48 : case_peak[last] - 24);
+      cir_check_range(0, first_tap, 48, 1'b1, "CIR around the peak");
+      cir_check_range(1, first_tap, 48, 1'b1, "CIR around the peak");
     endtask
 
     // fabric reset alone
 
+    // Check that a transfer was taken at the given edge after the fabric reset and, for a register, ended at the
+    // fourth edge (the fifth for an ERROR).
+    static task check_held(input int ticket, input int edge_number, input longint first_edge, input string what);
+      int slot;
+      slot = ticket % SLOTS;
+      ahb_wait(ticket);
+      if (rsp_aborted[slot] || rsp_accept_fab[slot] != first_edge + edge_number - 1)
+        fail($sformatf("bench: %s not taken at edge %0d after the fabric reset", what, edge_number));
+      if (!may_wait(slot) && rsp_done_fab[slot] != first_edge + FAB_RESET_EDGES + 1 + rsp_error[slot])
+        fail($sformatf("%s taken at edge %0d after the fabric reset ended at edge %0d, edge %0d expected", what,
+                       edge_number, rsp_done_fab[slot] - first_edge + 1, FAB_RESET_EDGES + 2 + rsp_error[slot]));
+      check_count++;
+    endtask
+
     static task run_fab_reset();
       int          tickets [2];
+      int          whole;
       longint      first_edge;
       logic [31:0] reference_word;
       start_case("config");
       watchdog_cycles = core_cycle + 3_000_000;
       run_case_preamble(0);
 
-      // reset the fabric during a preamble
-      note("fabric reset during a preamble");
+      // reset the fabric during a preamble, then write and read CAL from the first cycle after the release
+      note("fabric reset during a preamble, CAL written in the first cycle after it");
       wait_ready();
       fork
         send_case(1, EXPECT_NONE);
@@ -1997,15 +2171,13 @@ module pdoa_tb;
           core_wait(2000);
           #0.2 fab_reset_assert();
           fab_wait(6);
+          fab_reset_release(OFFER_NONE, first_edge);
           post_write(cfg_address(3), 32'h0000_4321, tickets[0]);
-          fab_reset_release(first_edge);
-          ahb_wait(tickets[0]);
-          if (rsp_aborted[tickets[0] % SLOTS] || rsp_accept_fab[tickets[0] % SLOTS] != first_edge)
-            fail("bench: write not in the first cycle after the fabric reset");
-          if (!rsp_error[tickets[0] % SLOTS]) cfg_model[3] = 32'h0000_4321;
-          note($sformatf("write in the first cycle after the fabric reset: %s", response_name(rsp_error[tickets[0] % SLOTS])));
-          fab_wait(3);
-          cfg_check(3);
+          post_read(cfg_address(3), tickets[1]);
+          check_held(tickets[0], 1, first_edge, "CAL write");
+          check_response(tickets[0], RESP_OKAY, '0, '0, "CAL write in the first cycle after the fabric reset");
+          cfg_model[3] = 32'h0000_4321;
+          check_response(tickets[1], RESP_OKAY, cfg_model[3], '1, "CAL read right behind it");
         end
       join
       core_wait(2 * DEADLINE);
@@ -2016,14 +2188,18 @@ module pdoa_tb;
       ctrl_write(32'h1);
       run_case_preamble(1);
 
-      // reset the fabric during a search
-      note("fabric reset during a search");
+      // Reset the fabric during a search. The master offers a CTRL write in the last cycle of the reset, which must
+      // have no effect, and an unmapped read right after the release, which waits behind it.
+      note("fabric reset during a search, a CTRL write offered in its last cycle");
       wait_ready();
       send_case(2, EXPECT_NONE);
       core_wait(100);
       fab_reset_assert();
       fab_wait(4);
-      fab_reset_release(first_edge);
+      fab_reset_release(OFFER_CTRL_WRITE, first_edge);
+      post_read(16'h0018, tickets[0]);
+      check_held(tickets[0], 2, first_edge, "unmapped read");
+      check_response(tickets[0], RESP_ERROR, '0, '0, "unmapped read at the second edge after the fabric reset");
       core_wait(2 * DEADLINE);
       ctrl_settle();
       status_idle_check("STATUS after the fabric reset during a search");
@@ -2031,9 +2207,9 @@ module pdoa_tb;
       ctrl_write(32'h1);
       run_case_preamble(2);
 
-      // reset the fabric during handshakes
+      // reset the fabric during handshakes, then read STATUS or the CIR in the first cycle after the release
       note("fabric reset during STATUS and CIR handshakes");
-      read_expect(cir_address(0, 16, 0), RESP_OKAY, '0, '0, "reference_word CIR word");
+      read_expect(cir_address(0, 16, 0), RESP_OKAY, '0, '0, "reference CIR word");
       reference_word = rsp_rdata[(ahb_posted - 1) % SLOTS];
       for (int i = 0; i < 4; i++) begin
         post_read(i % 2 == 0 ? ADDR_STATUS : cir_address(1, 40, 0), tickets[0]);
@@ -2043,40 +2219,47 @@ module pdoa_tb;
         ahb_wait(tickets[0]);
         if (!rsp_aborted[tickets[0] % SLOTS]) note("note: read completed before the fabric reset");
         fab_wait(3);
+        fab_reset_release(OFFER_NONE, first_edge);
         post_read(i % 2 == 0 ? cir_address(0, 16, 0) : ADDR_STATUS, tickets[1]);
-        fab_reset_release(first_edge);
-        ahb_wait(tickets[1]);
-        if (rsp_accept_fab[tickets[1] % SLOTS] != first_edge) fail("bench: read not in the first cycle after the fabric reset");
-        note($sformatf("read in the first cycle after the fabric reset: %s", response_name(rsp_error[tickets[1] % SLOTS])));
-        if (i % 2 == 0) check_response(tickets[1], RESP_EITHER, reference_word, '1, "CIR read right after the fabric reset");
-        else status_check_ticket(tickets[1]);
+        check_held(tickets[1], 1, first_edge, i % 2 == 0 ? "CIR read" : "STATUS read");
+        if (i % 2 == 0)
+          check_response(tickets[1], RESP_OKAY, reference_word, '1, "CIR read in the first cycle after the fabric reset");
+        else
+          status_check_ticket(tickets[1]);
+        note($sformatf("%s read in the first cycle after the fabric reset ended at edge %0d",
+                       i % 2 == 0 ? "CIR" : "STATUS", rsp_done_fab[tickets[1] % SLOTS] - first_edge + 1));
         fab_wait(3);
         status_idle_check("STATUS after the fabric reset during a handshake");
         read_expect(cir_address(0, 16, 0), RESP_OKAY, reference_word, '1, "CIR after the fabric reset during a handshake");
       end
 
-      // reset the fabric during a write
-      note("fabric reset during a write");
+      // reset the fabric during a write, then read the register in the first cycle after the release
+      note("fabric reset during a write, SEARCH read in the first cycle after it");
       ctrl_settle();
       post_write(cfg_address(2), 32'h2233_0101, tickets[0]);
       @(ahb_accept_event);
       #1.0 fab_reset_assert();
+      ahb_wait(tickets[0]);
+      if (!rsp_aborted[tickets[0] % SLOTS]) fail("bench: the write ended before the fabric reset");
       fab_wait(5);
-      fab_reset_release(first_edge);
+      fab_reset_release(OFFER_NONE, first_edge);
+      post_read(cfg_address(2), tickets[1]);
+      check_held(tickets[1], 1, first_edge, "SEARCH read");
+      check_response(tickets[1], RESP_OKAY, cfg_model[2], '1, "SEARCH read in the first cycle after the fabric reset");
       fab_wait(3);
       cfg_check_all();
       ctrl_settle();
 
-      // offer a write at the second edge after the release, which must be ignored
-      note("write offered at the second edge after a fabric reset");
+      // write CAL at the second edge after the release, after an IDLE cycle, where it must land
+      note("CAL written at the second edge after a fabric reset");
       fab_reset_assert();
       fab_wait(4);
-      early_write = 1'b1;
-      early_address = cfg_address(3);
-      early_data = 32'h0000_1357;
-      fab_reset_release(first_edge);
-      fab_wait(4);
-      if (early_write) fail("bench: the write at the second edge was not offered");
+      fab_reset_release(OFFER_NONE, first_edge);
+      fab_wait(1);
+      post_write(cfg_address(3), 32'h0000_1357, tickets[0]);
+      check_held(tickets[0], 2, first_edge, "CAL write");
+      check_response(tickets[0], RESP_OKAY, '0, '0, "CAL write at the second edge after the fabric reset");
+      cfg_model[3] = 32'h0000_1357;
       cfg_check(3);
       ctrl_settle();
 
@@ -2090,7 +2273,7 @@ module pdoa_tb;
       core_wait(DEADLINE + 10);
       fab_reset_assert();
       fab_wait(5);
-      fab_reset_release(first_edge);
+      fab_reset_release(OFFER_RANDOM, first_edge);
       ctrl_settle();
       status_check(RESULT, 0, 0, "STATUS of a waiting result after the fabric reset");
       ready_mode = READY_HIGH;
@@ -2098,13 +2281,33 @@ module pdoa_tb;
       write_case_config();
       ctrl_write(32'h1);
       run_case_preamble(4);
+
+      // Set enable in the first cycle after a fabric reset, which the core must not lose. The short case runs on the
+      // reset configuration, so its results stand without a configuration write.
+      note("enable written in the first cycle after a fabric reset");
+      load_case("short");
+      for (int i = 0; i < CFG_REGISTERS; i++)
+        if (cfg_stored(i, case_cfg[i]) !== cfg_reset_value(i))
+          fail($sformatf("case short: configuration register %0d is %h, not its reset value", i, case_cfg[i]));
+      fab_reset_assert();
+      fab_wait(4);
+      fab_reset_release(OFFER_NONE, first_edge);
+      post_write(ADDR_CTRL, 32'h1, tickets[0]);
+      check_held(tickets[0], 1, first_edge, "CTRL write");
+      check_response(tickets[0], RESP_OKAY, '0, '0, "CTRL write setting enable in the first cycle after the fabric reset");
+      ctrl_written(tickets[0], 1'b1);
+      ctrl_settle();
+      whole = 0;
+      for (int p = 0; p < case_preambles; p++) if (case_count[p] >= TAPS) whole = p;
+      run_case_preamble(whole);
+      note($sformatf("%0d transfers offered in the last cycle of a fabric reset ended without effect", stray_count));
     endtask
 
     static task status_check_ticket(input int ticket);
       logic [31:0] want;
       logic [31:0] mask;
       status_expect(IDLE, 0, 0, 1'b0, want, mask);
-      check_response(ticket, RESP_EITHER, want, mask, "STATUS read right after the fabric reset");
+      check_response(ticket, RESP_OKAY, want, mask, "STATUS read in the first cycle after the fabric reset");
     endtask
   endclass
 

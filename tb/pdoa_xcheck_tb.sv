@@ -219,12 +219,15 @@ module pdoa_xcheck_tb;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     repeat (10) @(posedge fab_clk);
+    // The slave holds a transfer from the first cycle after its release until its reset has ended.
     if (release_first == "core") begin
       #0.3 core_rst_n = 1'b1;
       repeat (6) @(posedge fab_clk);
       #0.3 fab_rst_n = 1'b1;
+      ahb_read(ADDR_START_FREQ, 1'b0);
     end else begin
       #0.3 fab_rst_n = 1'b1;
+      ahb_read(ADDR_START_FREQ, 1'b0);
       repeat (6) @(posedge fab_clk);
       #0.3 core_rst_n = 1'b1;
     end
@@ -274,10 +277,10 @@ module pdoa_xcheck_tb;
     fab_rst_n = 1'b0;
     repeat (4) @(posedge fab_clk);
     #0.3 fab_rst_n = 1'b1;
-    repeat (4) @(posedge fab_clk);
-    ahb_read(ADDR_CTRL, 1'b0);
-    ahb_read(ADDR_STATUS, 1'b0);
+
+    // Enable in the first cycle after the release; the next preamble needs it.
     enable_core();
+    ahb_read(ADDR_CTRL, 1'b0);
     full_preamble(TAPS + 300);
 
     // Send a short preamble

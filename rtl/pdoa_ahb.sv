@@ -332,9 +332,9 @@ module pdoa_ahb (
   end
 
   // Drive the response
-  // During a fabric reset the slave shows ready and OKAY from the moment the
-  // reset is asserted, ahead of the first clock edge that clears the state, unless
-  // it holds a transfer for after the reset.
+  // In a fabric reset the slave shows ready and OKAY from the moment the reset is
+  // asserted, ahead of the first edge that clears the state, except while a
+  // transfer waits to be served after the reset.
   assign ahb_hreadyout = !held_pending && (!rst_n || bus_ready);
   assign ahb_hresp = rst_n && (bus_state == BUS_ERROR_FIRST || bus_state == BUS_ERROR_SECOND);
 

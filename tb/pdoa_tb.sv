@@ -1305,6 +1305,7 @@ module pdoa_tb;
       run_next_case("target_wrap");
       run_next_case("reference");
       run_next_case("loop_pull");
+      run_next_case("loop_round");
     endtask
 
     static task run_edges();

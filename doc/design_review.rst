@@ -196,5 +196,6 @@ runs are named as in the testbench description (``+test=NAME``).
      - Already met by the design: the tracker steps only with accepted
        samples. The specification now says so. No design change.
      - ``short`` and ``core_reset`` (full preamble matched to the model
-       after a result taken 500 samples before the end of a dropped
-       preamble, and after a core reset in mid-preamble)
+       after a result taken 5,628 samples before the end of a dropped
+       preamble, and after a core reset in mid-preamble with ``rx_valid``
+       high for 1,491 cycles after the release)

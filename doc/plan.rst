@@ -421,8 +421,11 @@ die     167.29 x 134.73 um      22,539 um2
 ======  ======================  =============
 
 The core keeps the 1.25:1 aspect ratio, and the die adds a 2.16 um ring
-for the supply straps. The routed design fills 52.1% of the core. Each
-bank row is placed on the M4 routing tracks, within 0.05 um of its core
+for the supply straps. The routed design of the freeze filled 52.1% of the
+core. The later tracker and AHB changes (rows 12 and 17 to 20 of the design
+review) removed 126 flops and the old-sum path, and the flow keeps the
+frozen outline, so the routed design now fills 51.7%
+(``runs/tracker_rework.rst``). Each bank row is placed on the M4 routing tracks, within 0.05 um of its core
 edge, because a row flush with the edge put the bank pins half a track off
 the grid and left them without access. The banks span 97.7 um, 60% of the
 core width, with pin channels of 13.9 um.
@@ -472,9 +475,10 @@ The closed database is brought to its final Vt mix by an ECO that changes
 cells in place to a higher-threshold flavor of the same function and
 footprint, so no wire is routed again. A cell is swapped only where every
 path in both modes stays at least 15 ps above setup and 10 ps above hold
-at SS and FF. Cells that drive a clock stay LVT. The ECO moved 3,903
-cells and halved the standard-cell leakage at TT, from 25.5 to 12.5 uW
-(``runs/leakage_eco.rst``), with 91.6% RVT and 2.0% SLVT cells.
+at SS and FF. Cells that drive a clock stay LVT. On the present design the
+ECO moves 4,010 cells and nearly halves the standard-cell leakage at TT,
+from 26.4 to 13.9 uW, with 90.6% RVT and 2.4% SLVT cells
+(``runs/tracker_rework.rst``; the method is in ``runs/leakage_eco.rst``).
 
 Timing budgets
 --------------

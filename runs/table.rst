@@ -29,9 +29,19 @@ run  change                          stage reached  setup SS  TNS        hold FF
 6    leakage ECO, Vt swap by slack   sign-off       +19.4     0          +14.0 func,     0         0      5,358.0 um2, 52.1%
      on run 5                                                            +14.0 shift
                                                                          (sign-off)
+7    tracker and AHB rework; core    routed         +31.6     0          n/a             0         0      5,247.3 um2, 52.2%
+     resized from the netlist                       (flow)                                                      (outline moved)
+     (stopped)
+8    run 7 on the frozen outline     sign-off       +32.5     0          +14.0 func,     0         0      5,273.3 um2, 51.7%
+                                                                         +5.3 shift
+                                                                         (sign-off)
+9    leakage ECO on run 8            sign-off       +20.1     0          +15.0 func,     0         0      5,273.3 um2, 51.7%
+                                                                         +5.2 shift
+                                                                         (sign-off)
 ===  ==============================  =============  ========  =========  ==============  ========  =====  ==================
 
 The records of the decisive runs are ``bank_pin_access.rst`` (runs 1 to
 4), ``utilization.rst`` (runs 2 and 3), ``clock_tree.rst`` and
 ``signoff_first.rst`` (runs 4 and 5), ``signoff_record.rst`` (run 5
-rebuilt from an empty build folder) and ``leakage_eco.rst`` (run 6).
+rebuilt from an empty build folder), ``leakage_eco.rst`` (run 6) and
+``tracker_rework.rst`` (runs 7 to 9).

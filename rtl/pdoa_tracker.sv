@@ -441,7 +441,7 @@ module pdoa_tracker
   end
 
   // Add the error to the word of the symbol after the decided one
-  // The decision ends early in that symbol, so the lead stage already runs on its word.
+  // The decision ends early in that symbol, so the leading stage already runs on its word.
   always_ff @(posedge clk) begin
     if (decision_stage[2]) begin
       freq_sum <= FREQ_SUM_W'($signed(lead_freq_next)) + FREQ_SUM_W'(error);

@@ -136,6 +136,13 @@ the handshake
 ``rx_valid`` rise while not ready     preamble dropped, overrun count + 1
 ``rx_valid`` rise while a result is   preamble dropped, overrun count + 1
 waiting
+``rx_valid`` high through the end of  ``rx_valid`` counts as low during the
+a core reset                          reset, so the first cycle after it is a
+                                      rise: the rest of the preamble is dropped
+                                      and counted, and with enable set the
+                                      shadow load two cycles later clears the
+                                      count to 0 again (it stays 1 with enable
+                                      clear)
 ====================================  ============================================
 
 Resets
@@ -168,7 +175,11 @@ the reset does not clear. Its data phase shows ``ahb_hreadyout`` low until
 the reset has ended, and the slave then serves the transfer as if its
 address phase had been sampled at the third edge: it is decoded there and
 answered as usual, so an access to a register completes at the fourth
-edge.
+edge and an ERROR response takes the fourth and fifth. IDLE and BUSY
+transfers are not held and get the usual zero-wait OKAY. A CFG write held
+over the release is accepted, because the reset clears the enable and the
+core enable seen, and the core has dropped its own enable before the
+latter reads it again.
 
 While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
 OKAY, as AHB-Lite requires of a slave in reset, and the master must drive

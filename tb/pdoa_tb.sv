@@ -1080,6 +1080,25 @@ module pdoa_tb;
       if (overrun_count > most) fail($sformatf("%s: overrun count %0d, at most %0d expected", what, overrun_count, most));
     endtask
 
+    // Read STATUS in IDLE and require an exact overrun count.
+    static task overrun_check(input int count, input string what);
+      logic [31:0] want;
+      logic [31:0] mask;
+      logic [31:0] status;
+      int          ticket;
+      if (enable_bit) wait_ready();
+      overrun_known = 1'b0;
+      status_expect(IDLE, enable_bit ? 1 : 0, enable_bit ? 1 : 0, 1'b0, want, mask);
+      post_read(ADDR_STATUS, ticket);
+      check_response(ticket, RESP_OKAY, want, mask, what);
+      status = rsp_rdata[ticket % SLOTS];
+      if (status[15:8] !== 8'(count) || status[5] !== (count != 0))
+        fail($sformatf("%s: overrun count %0d with flag %b, %0d expected", what, status[15:8], status[5], count));
+      check_count++;
+      overrun_count = count;
+      overrun_known = 1'b1;
+    endtask
+
     // CIR readout
 
     static function logic [15:0] cir_address(input int chain, input int tap, input int component);
@@ -1956,6 +1975,12 @@ module pdoa_tb;
         send_generated(40, (k >= READY_AFTER_RESET) ? EXPECT_DUE : EXPECT_MAYBE);
         wait_result();
         sweep_outcome(k, "the core reset", phase);
+
+        // Up to the third edge, the first after the reset, a preamble rises as one held through the reset would, so
+        // the shadow load must clear its count.
+        if (k <= 2 && phase != 0)
+          fail($sformatf("preamble %0d cycles after the core reset: %s, dropped with the count cleared expected", k,
+                         outcome_name(phase)));
       end
       if (phase != 2) fail("no preamble accepted after the core reset");
 
@@ -2012,9 +2037,10 @@ module pdoa_tb;
           note($sformatf("configuration writes refused: 12, of which %0d after the release", after));
         end
       join
+      if (fall_cycle < first_edge + 100) fail("bench: rx_valid fell before the core reset ended");
       core_wait(2 * DEADLINE);
       ctrl_check("CTRL after the core reset");
-      learn_overrun(1, "STATUS after the core reset");
+      overrun_check(0, "STATUS after the core reset in a preamble");
       cfg_check_all();
       run_case_preamble(1);
 
@@ -2031,13 +2057,14 @@ module pdoa_tb;
       post_read(ADDR_STATUS, ticket);
       core_reset_release(first_edge);
       send_generated(600, EXPECT_NONE);
+      if (rise_cycle != first_edge) fail("bench: preamble not in the first cycle after the release");
       if (rsp_accept_fab[ticket % SLOTS] != edge0 + 1) fail("bench: STATUS read not in the first cycle after the release");
       overrun_known = 1'b0;
       status_expect(IDLE, ANY, ANY, 1'b0, want, mask);
       check_response(ticket, RESP_EITHER, want, mask, "STATUS read right after the core reset");
       note($sformatf("STATUS read right after the core reset: %s", response_name(rsp_error[ticket % SLOTS])));
       core_wait(2 * DEADLINE);
-      learn_overrun(1, "STATUS after the preamble right after the core reset");
+      overrun_check(0, "STATUS after the preamble right after the core reset");
       run_case_preamble(2);
 
       // reset the core with a result waiting
@@ -2074,8 +2101,9 @@ module pdoa_tb;
       generate_samples(40);
       core_reset_release(first_edge);
       send_generated(40, EXPECT_NONE);
+      if (rise_cycle != first_edge) fail("bench: preamble not in the first cycle after the release");
       core_wait(2 * DEADLINE);
-      learn_overrun(1, "STATUS after the early preamble");
+      overrun_check(0, "STATUS after the early preamble");
       run_case_preamble(4);
 
       // pulse the core reset for less than a cycle with a result waiting
@@ -2109,7 +2137,27 @@ module pdoa_tb;
         if (k == 2) overrun_count = 1;
         status_check(IDLE, 0, 0, $sformatf("STATUS after a sample at edge %0d after the core reset", k + 1));
       end
+
+      // Without the enable no shadow load follows, so the rise seen at the end of the reset stays counted.
+      note("core reset in a preamble that runs on through the release, while disabled");
+      generate_samples(400);
+      fork
+        send_generated(400, EXPECT_NONE);
+        begin
+          core_wait(100);
+          core_reset_assert();
+          core_wait(8);
+          core_reset_release(first_edge);
+          core_wait(20);
+          overrun_check(1, "STATUS while the preamble runs on after the core reset, disabled");
+        end
+      join
+      if (fall_cycle < first_edge + 100) fail("bench: rx_valid fell too soon after the core reset");
+      overrun_check(1, "STATUS after the preamble that ran through the core reset, disabled");
+
+      // enable, so the shadow load clears the count
       ctrl_write(32'h1);
+      overrun_check(0, "STATUS once ready after the enable");
       run_case_preamble(6);
 
       // The tracker must keep its preload while the samples of an aborted preamble run on after the release.
@@ -2124,13 +2172,12 @@ module pdoa_tb;
           core_wait(8);
           core_reset_release(first_edge);
           core_wait(200);
-          overrun_known = 1'b0;
-          status_check(IDLE, 1, 1, "STATUS while the aborted preamble runs on");
+          overrun_check(0, "STATUS while the aborted preamble runs on");
         end
       join
       if (fall_cycle < first_edge + 500) fail("bench: the preamble ended too soon after the core reset");
       note($sformatf("rx_valid stayed high for %0d cycles after the core reset", fall_cycle - first_edge));
-      learn_overrun(1, "STATUS after the preamble that ran through the core reset");
+      overrun_check(0, "STATUS after the preamble that ran through the core reset");
       last = case_preambles - 1;
       run_case_preamble(last);
       first_tap = case_peak[last] < 24 ? 0 : (case_peak[last] > TAPS - 24 ? TAPS - 48 : case_peak[last] - 24);

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed cells; this ceiling is twice that
-cells = 100000
+# planned size is about 35,000 placed cells at four search lanes, the
+# largest lane count allowed; this ceiling is twice that
+cells = 70000
 
 [limits]
 ir_drop_pct = 3
@@ -76,3 +77,9 @@ min = 1.0
 figure = "result_latency_margin"
 value = "bench_max_latency_cycles - 1024.0 / bench_lanes - 80"
 max = 0
+
+# outline fixed at RTL freeze: core 162.97 x 130.41 um (about 1.25:1) for
+# 52% routed utilization, die 167.29 x 134.73 um
+[[goal]]
+figure = "die_area_um2"
+max = 22540

@@ -1,0 +1,139 @@
+# Sign-off settings of both configurations
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pdoa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdoa_shift.sdc"]
+
+# scan chains are stitched in the layout, after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by location after the first global placement"
+
+# lockup latches stand where a chain passes between the two clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain that passes between core_clk and fab_clk keeps its hold there through a lockup latch"
+
+# the slave serves single transfers, so burst type, protection and HTRANS[0] are not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every transfer is served alike: HTRANS[1] alone tells an active one, and burst and protection change nothing"
+
+# supply bumps over the M9 straps, a checkerboard of 43.2 um per rail; scripts/power_sources.py gives them from the routed DEF
+[power]
+sources.VDD = [
+  ["M9", 7.360, 8.951],
+  ["M9", 7.360, 12.951],
+  ["M9", 7.360, 16.951],
+  ["M9", 7.360, 52.151],
+  ["M9", 7.360, 56.151],
+  ["M9", 7.360, 60.151],
+  ["M9", 7.360, 95.351],
+  ["M9", 7.360, 99.351],
+  ["M9", 7.360, 103.351],
+  ["M9", 50.560, 30.551],
+  ["M9", 50.560, 34.551],
+  ["M9", 50.560, 38.551],
+  ["M9", 50.560, 73.751],
+  ["M9", 50.560, 77.751],
+  ["M9", 50.560, 81.751],
+  ["M9", 50.560, 116.951],
+  ["M9", 50.560, 120.951],
+  ["M9", 50.560, 124.951],
+  ["M9", 93.760, 8.951],
+  ["M9", 93.760, 12.951],
+  ["M9", 93.760, 16.951],
+  ["M9", 93.760, 52.151],
+  ["M9", 93.760, 56.151],
+  ["M9", 93.760, 60.151],
+  ["M9", 93.760, 95.351],
+  ["M9", 93.760, 99.351],
+  ["M9", 93.760, 103.351],
+  ["M9", 136.960, 30.551],
+  ["M9", 136.960, 34.551],
+  ["M9", 136.960, 38.551],
+  ["M9", 136.960, 73.751],
+  ["M9", 136.960, 77.751],
+  ["M9", 136.960, 81.751],
+  ["M9", 136.960, 116.951],
+  ["M9", 136.960, 120.951],
+  ["M9", 136.960, 124.951],
+]
+sources.VSS = [
+  ["M9", 4.160, 30.551],
+  ["M9", 4.160, 34.551],
+  ["M9", 4.160, 38.551],
+  ["M9", 4.160, 73.751],
+  ["M9", 4.160, 77.751],
+  ["M9", 4.160, 81.751],
+  ["M9", 4.160, 116.951],
+  ["M9", 4.160, 120.951],
+  ["M9", 4.160, 124.951],
+  ["M9", 47.360, 8.951],
+  ["M9", 47.360, 12.951],
+  ["M9", 47.360, 16.951],
+  ["M9", 47.360, 52.151],
+  ["M9", 47.360, 56.151],
+  ["M9", 47.360, 60.151],
+  ["M9", 47.360, 95.351],
+  ["M9", 47.360, 99.351],
+  ["M9", 47.360, 103.351],
+  ["M9", 90.560, 30.551],
+  ["M9", 90.560, 34.551],
+  ["M9", 90.560, 38.551],
+  ["M9", 90.560, 73.751],
+  ["M9", 90.560, 77.751],
+  ["M9", 90.560, 81.751],
+  ["M9", 90.560, 116.951],
+  ["M9", 90.560, 120.951],
+  ["M9", 90.560, 124.951],
+  ["M9", 133.760, 8.951],
+  ["M9", 133.760, 12.951],
+  ["M9", 133.760, 16.951],
+  ["M9", 133.760, 52.151],
+  ["M9", 133.760, 56.151],
+  ["M9", 133.760, 60.151],
+  ["M9", 133.760, 95.351],
+  ["M9", 133.760, 99.351],
+  ["M9", 133.760, 103.351],
+]
+
+# crossings between core_clk and fab_clk
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+reason = "each reset port reaches only the asynchronous pins of its own two-flop reset synchronizer, and the fabric reset also a parallel first stage that tells the AHB slave of the release"
+
+# the slave holds an address phase taken in the last two cycles of its reset
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+gated_by = ["ahb_hready", "ahb_hsel", "ahb_htrans[1]", "u_ahb.held_pending", "u_fab_reset_sync.stage2"]
+reason = "u_ahb.held_pending is the second stage behind u_fab_reset_sync.release_seen; the bus's ready, select and transfer type of the same clock set it, and it clears itself on a waiting data phase while the port reset is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.enable", "u_enable_sync.stage2", "u_handshake.request", "u_handshake.acknowledge", "u_core_reset_sync.stage2"]
+reason = "the enable, its copy fed back from the core, the request and acknowledge of the host handshake, and the core reset state each enter a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.start_freq", "u_ahb.gain_shift", "u_ahb.window_start", "u_ahb.window_log2", "u_ahb.threshold", "u_ahb.cal_offset", "u_ahb.angle_entry"]
+reason = "the configuration is static while the enable or its core copy is set, and the core loads its shadows only after the synchronized enable rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.request_data", "u_handshake.response_held"]
+reason = "request and response data are held from before the request or acknowledge is raised until it has been seen through its synchronizer"

@@ -17,6 +17,9 @@ SYNTH_RUN = FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) SYNTH_TOP=$(BLOCK) \
 # Place and route runs one flow step a call
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit flow/lib/run.tcl
 
+# Clock insertion and skew of a routed layout, one corner a call
+CLOCK_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/clock_tree.tcl
+
 # Equivalence of the placed netlist with the RTL
 EQUIV_SCRIPT := tools/equiv.sh
 EQUIV_RUN = FLOW_SETUP=$(FLOW_SETUP) THREADS=$(THREADS) EQUIV_TOP=$(BLOCK) \

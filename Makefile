@@ -178,7 +178,7 @@ clock-tree: $(FINAL_DEF)
 	@failed=0; for corner in $(VIEW_CORNERS); do \
 	  FLOW_SETUP=$(FLOW_SETUP) CLOCK_CORNER=$$corner CLOCK_NAME=core_clk CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
 	    CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=$(SDC_FUNC) CLOCK_SPEF=$(FINAL_DIR)/$(BLOCK).spef \
-	    openroad -no_splash -exit scripts/clock_tree.tcl > $(FINAL_DIR)/clock_tree_$$corner.log 2>&1 || failed=1; \
+	    $(CLOCK_RUN) > $(FINAL_DIR)/clock_tree_$$corner.log 2>&1 || failed=1; \
 	  grep "^clock-tree:" $(FINAL_DIR)/clock_tree_$$corner.log; \
 	done; exit $$failed
 
@@ -242,7 +242,7 @@ eco-signoff:
 	  for corner in $(VIEW_CORNERS); do \
 	    FLOW_SETUP=$(FLOW_SETUP) CLOCK_CORNER=$$corner CLOCK_NAME=core_clk CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
 	      CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_DEF=$(ECO_DEF) CLOCK_SDC=$(SDC_FUNC) CLOCK_SPEF=$(ECO_DIR)/$(BLOCK).spef \
-	      openroad -no_splash -exit scripts/clock_tree.tcl > $(ECO_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
+	      $(CLOCK_RUN) > $(ECO_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
 	    grep "^clock-tree:" $(ECO_DIR)/clock_tree_$$corner.log; \
 	  done; \
 	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_DEF) || status=1; \

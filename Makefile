@@ -163,12 +163,6 @@ $(VT_REPORT): $(FINAL_DEF) $(FINAL_DIR)/$(BLOCK)_typical.lib scripts/vt_mix.py
 	  status=$$?; echo >> $@; grep -E "^(Group|Total|-)|^Sequential|^Combinational|^Clock|^Macro" $(FINAL_DIR)/power_typical.rpt >> $@; \
 	  cat $@; exit $$status
 
-# The hand-off is the ECO's layout, at the final Vt mix
-HANDOFF_DIR := $(BUILD)/eco
-handoff: $(HANDOFF_DIR)/$(BLOCK).gds $(ECO_VIEW_LIBS) $(HANDOFF_DIR)/leakage.rpt $(VT_REPORT)
-	@ls -l $(HANDOFF_DIR)/$(BLOCK).gds $(HANDOFF_DIR)/$(BLOCK).lef $(ECO_VIEW_LIBS) $(HANDOFF_DIR)/$(BLOCK).v \
-	  $(HANDOFF_DIR)/$(BLOCK).spef $(HANDOFF_DIR)/leakage.rpt constraints/$(BLOCK)_*.sdc
-
 # Clock insertion and skew of the routed design at each corner
 # CLOCK_MAX_SKEW=20 shows the check failing.
 CLOCK_MAX_INSERTION ?= 350
@@ -204,7 +198,7 @@ LEAKAGE_REPORT := $(ECO_DIR)/leakage.rpt
 SLVT_MAX_PCT := 28
 RVT_MIN_PCT := 30
 
-.PHONY: eco eco-signoff
+.PHONY: eco eco-signoff check-lvs-netlist
 
 $(eval $(call pnr_step,6_2_eco,eco,swap,$(FINAL_DIR)/6_1_final.odb,$(ECO_DIR),2))
 
@@ -230,6 +224,40 @@ $(LEAKAGE_REPORT): $(FINAL_DEF) $(ECO_DEF) scripts/leakage.tcl
 	  if [ $$status != 0 ] || ! grep -q "^leakage: PASS" $@; then tail -5 $(ECO_DIR)/leakage.log; rm -f $@; exit 1; fi
 
 eco: $(ECO_GDS) $(LEAKAGE_REPORT)
+
+# Hand-off
+# The hand-off is the ECO's layout, at the final Vt mix. The manifest lists
+# every file with its size and checksum.
+HANDOFF_DIR := $(ECO_DIR)
+HANDOFF_LVS := $(HANDOFF_DIR)/$(BLOCK)_lvs.v
+HANDOFF_VT := $(HANDOFF_DIR)/$(BLOCK)_vt_leakage.rpt
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
+HANDOFF_FILES = $(ECO_GDS) $(HANDOFF_DIR)/$(BLOCK).lef $(ECO_VIEW_LIBS) $(HANDOFF_DIR)/$(BLOCK).v $(HANDOFF_LVS) \
+  $(HANDOFF_DIR)/$(BLOCK).spef $(HANDOFF_VT)
+
+# Write the LVS netlist and compare it with the layout
+# LVS_CHECK_NETLIST=build/pdoa/eco/pdoa.v shows the check failing.
+LVS_CHECK_NETLIST ?= $(HANDOFF_LVS)
+$(HANDOFF_LVS): $(ECO_DEF) scripts/lvs_netlist.tcl
+	@echo "handoff: LVS netlist $@"
+	@NETLIST_DB=$(ECO_DIR)/6_2_eco.odb NETLIST_OUT=$@ \
+	  $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/lvs_netlist.tcl > $(ECO_DIR)/lvs_netlist.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/lvs_netlist.log; rm -f $@; exit 1; }
+
+check-lvs-netlist: $(HANDOFF_LVS) scripts/check_lvs_netlist.py
+	@python3 scripts/check_lvs_netlist.py --def $(ECO_DEF) --netlist $(LVS_CHECK_NETLIST)
+
+# Name the commit and database that the Vt and leakage figures come from
+$(HANDOFF_VT): $(LEAKAGE_REPORT)
+	@{ echo "pdoa Vt mix and standard-cell leakage, from $(ECO_DIR)/6_2_eco.odb (ECO) and $(FINAL_DIR)/6_1_final.odb (closed)"; \
+	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes'), written $$(date -u +%Y-%m-%dT%H:%MZ)"; \
+	  echo; sed 's/^leakage: //' $(LEAKAGE_REPORT); } > $@
+
+handoff: $(HANDOFF_FILES) check-lvs-netlist
+	@cd $(HANDOFF_DIR) && for file in $(notdir $(HANDOFF_FILES)); do \
+	  printf '%s  %10d  %s\n' $$(sha256sum $$file | cut -c1-64) $$(stat -c %s $$file) $$file; done > $(notdir $(HANDOFF_MANIFEST))
+	@cat $(HANDOFF_MANIFEST)
+	@ls -l constraints/$(BLOCK)_*.sdc
 
 # Sign-off of the ECO: the closed design and the ECO from a clean
 # checkout, the project's own checks of the ECO's layout, and the command

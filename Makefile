@@ -163,6 +163,13 @@ $(VT_REPORT): $(FINAL_DEF) $(FINAL_DIR)/$(BLOCK)_typical.lib scripts/vt_mix.py
 	  status=$$?; echo >> $@; grep -E "^(Group|Total|-)|^Sequential|^Combinational|^Clock|^Macro" $(FINAL_DIR)/power_typical.rpt >> $@; \
 	  cat $@; exit $$status
 
+# Scan chain description of a layout
+# Traced from the step's netlist and DEF and checked, for the shift
+# simulation and for chip-level test.
+$(BUILD)/%/$(BLOCK)_scan_chains.txt: $(BUILD)/%/$(BLOCK).def scripts/scan_chains.py $(SDC_SHIFT)
+	@python3 scripts/scan_chains.py describe --netlist $(BUILD)/$*/$(BLOCK).v --layout $< \
+	  --setup $(FLOW_SETUP) --sdc $(SDC_SHIFT) --out $@
+
 # Clock insertion and skew of the routed design at each corner
 # CLOCK_MAX_SKEW=20 shows the check failing.
 CLOCK_MAX_INSERTION ?= 350
@@ -183,7 +190,7 @@ signoff:
 	@status=0; \
 	  $(MAKE) --no-print-directory -k vt-mix clock-tree xcheck latency test-long THREADS=$(THREADS) || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
-	  $(MAKE) --no-print-directory scan-sim NETLIST_SCAN=$(FINAL_DIR)/$(BLOCK).v || status=1; \
+	  $(MAKE) --no-print-directory scan-sim SCAN_DESCRIPTION=$(FINAL_DIR)/$(BLOCK)_scan_chains.txt || status=1; \
 	  signoff run signoff/$(BLOCK).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff THREADS=$(THREADS) || status=1; \
 	  echo "signoff: own checks and sign-off command finished with status $$status"; exit $$status
@@ -198,7 +205,7 @@ LEAKAGE_REPORT := $(ECO_DIR)/leakage.rpt
 SLVT_MAX_PCT := 28
 RVT_MIN_PCT := 30
 
-.PHONY: eco eco-signoff check-lvs-netlist
+.PHONY: eco eco-signoff check-lvs-netlist scan-sim-handoff
 
 $(eval $(call pnr_step,6_2_eco,eco,swap,$(FINAL_DIR)/6_1_final.odb,$(ECO_DIR),2))
 
@@ -232,8 +239,9 @@ HANDOFF_DIR := $(ECO_DIR)
 HANDOFF_LVS := $(HANDOFF_DIR)/$(BLOCK)_lvs.v
 HANDOFF_VT := $(HANDOFF_DIR)/$(BLOCK)_vt_leakage.rpt
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
+HANDOFF_SCAN := $(HANDOFF_DIR)/$(BLOCK)_scan_chains.txt
 HANDOFF_FILES = $(ECO_GDS) $(HANDOFF_DIR)/$(BLOCK).lef $(ECO_VIEW_LIBS) $(HANDOFF_DIR)/$(BLOCK).v $(HANDOFF_LVS) \
-  $(HANDOFF_DIR)/$(BLOCK).spef $(HANDOFF_VT)
+  $(HANDOFF_DIR)/$(BLOCK).spef $(HANDOFF_VT) $(HANDOFF_SCAN)
 
 # Write the LVS netlist and compare it with the layout
 # LVS_CHECK_NETLIST=build/pdoa/eco/pdoa.v shows the check failing.
@@ -247,13 +255,18 @@ $(HANDOFF_LVS): $(ECO_DEF) scripts/lvs_netlist.tcl
 check-lvs-netlist: $(HANDOFF_LVS) scripts/check_lvs_netlist.py
 	@python3 scripts/check_lvs_netlist.py --def $(ECO_DEF) --netlist $(LVS_CHECK_NETLIST)
 
+# Shift through the netlist that the scan chain description names, so that
+# the description goes out as it was simulated
+scan-sim-handoff: $(HANDOFF_SCAN)
+	@$(MAKE) --no-print-directory scan-sim SCAN_DESCRIPTION=$(HANDOFF_SCAN)
+
 # Name the commit and database that the Vt and leakage figures come from
 $(HANDOFF_VT): $(LEAKAGE_REPORT)
 	@{ echo "pdoa Vt mix and standard-cell leakage, from $(ECO_DIR)/6_2_eco.odb (ECO) and $(FINAL_DIR)/6_1_final.odb (closed)"; \
 	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes'), written $$(date -u +%Y-%m-%dT%H:%MZ)"; \
 	  echo; sed 's/^leakage: //' $(LEAKAGE_REPORT); } > $@
 
-handoff: $(HANDOFF_FILES) check-lvs-netlist
+handoff: $(HANDOFF_FILES) check-lvs-netlist scan-sim-handoff
 	@cd $(HANDOFF_DIR) && for file in $(notdir $(HANDOFF_FILES)); do \
 	  printf '%s  %10d  %s\n' $$(sha256sum $$file | cut -c1-64) $$(stat -c %s $$file) $$file; done > $(notdir $(HANDOFF_MANIFEST))
 	@cat $(HANDOFF_MANIFEST)
@@ -274,7 +287,7 @@ eco-signoff:
 	    grep "^clock-tree:" $(ECO_DIR)/clock_tree_$$corner.log; \
 	  done; \
 	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_DEF) || status=1; \
-	  $(MAKE) --no-print-directory scan-sim NETLIST_SCAN=$(ECO_DIR)/$(BLOCK).v || status=1; \
+	  $(MAKE) --no-print-directory scan-sim SCAN_DESCRIPTION=$(ECO_DIR)/$(BLOCK)_scan_chains.txt || status=1; \
 	  signoff run $(ECO_SIGNOFF) -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	  echo "eco-signoff: own checks and sign-off command finished with status $$status"; exit $$status
 

@@ -10,6 +10,7 @@ module pdoa_scan_tb;
   localparam int EXTRA = 200;
 
   logic              tester_clk = 1'b0;
+  logic              scan_enable = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
   logic              res_valid;
@@ -44,10 +45,15 @@ module pdoa_scan_tb;
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata),
-    .scan_en(1'b1),
+    .scan_en(scan_enable),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  wire [CHAINS*MAX_LENGTH-1:0] cell_state;
+
+  // Probe every scan flop in the order of the chain description
+  pdoa_scan_order order (.state(cell_state));
 
   int          length [CHAINS];
   bit          invert [CHAINS];
@@ -55,6 +61,7 @@ module pdoa_scan_tb;
   logic        pattern [CHAINS][MAX_LENGTH + EXTRA];
   int          shifts;
   int          errors;
+  int          cell_errors;
 
   task automatic fail(input string message);
     $display("scan-sim: FAIL: %s", message);
@@ -66,9 +73,18 @@ module pdoa_scan_tb;
     int longest;
     int shortest;
     int seed;
+    int period_ps;
+    int shift_level;
+    realtime half;
     logic expected;
 
-    // Read the chain lengths and inversions
+    // Read the shift clock, the scan enable level, the chain lengths and inversions
+    if (!$value$plusargs("period_ps=%d", period_ps)) fail("no shift clock period");
+    if (!$value$plusargs("scan_en=%d", shift_level)) fail("no scan enable level");
+    half = period_ps / 2000.0;
+    scan_enable = 1'(shift_level);
+    $display("scan-sim: shift clock %0d ps, scan_en %0d", period_ps, shift_level);
+
     longest = 0;
     shortest = MAX_LENGTH;
     for (int c = 0; c < CHAINS; c++) begin
@@ -88,13 +104,24 @@ module pdoa_scan_tb;
     for (int c = 0; c < CHAINS; c++)
       for (int k = 0; k < shifts; k++) pattern[c][k] = 1'($urandom_range(0, 1));
 
-    // Shift at 100 MHz, driving while the clock is low and sampling after the rising edge
+    // Shift, driving while the clock is low and sampling after the rising edge
+    // Every flop that the pattern has reached must hold its bit, as the
+    // description's order and inversions give it.
     errors = 0;
+    cell_errors = 0;
     for (int k = 0; k < shifts; k++) begin
       for (int c = 0; c < CHAINS; c++) scan_in[c] = pattern[c][k];
-      #5 tester_clk = 1'b1;
-      #1;
+      #(half) tester_clk = 1'b1;
+      #(half / 5);
       for (int c = 0; c < CHAINS; c++) begin
+        for (int i = 0; i < length[c] && i <= k; i++) begin
+          if (cell_state[c * MAX_LENGTH + i] !== pattern[c][k - i]) begin
+            if (cell_errors < 10)
+              $display("scan-sim: chain %0d shift %0d: flop %0d (%s) holds %b, expected %b", c, k, i,
+                       order.cell_name(c * MAX_LENGTH + i), cell_state[c * MAX_LENGTH + i], pattern[c][k - i]);
+            cell_errors++;
+          end
+        end
         if (first_known[c] < 0 && !$isunknown(scan_out[c])) first_known[c] = k;
         if (k >= length[c] - 1) begin
           expected = pattern[c][k - length[c] + 1] ^ invert[c];
@@ -105,8 +132,9 @@ module pdoa_scan_tb;
           end
         end
       end
-      #4 tester_clk = 1'b0;
-      if (k % 100 == 99) $display("scan-sim: %0d of %0d shifts, %0d mismatches", k + 1, shifts, errors);
+      #(half - half / 5) tester_clk = 1'b0;
+      if (k % 100 == 99)
+        $display("scan-sim: %0d of %0d shifts, %0d mismatches at scan_out, %0d in the flops", k + 1, shifts, errors, cell_errors);
     end
 
     // Compare the lengths, since the first known output follows the last unknown flop
@@ -116,6 +144,7 @@ module pdoa_scan_tb;
       if (first_known[c] + 1 != length[c]) fail($sformatf("chain %0d shifts %0d flops, %0d listed", c, first_known[c] + 1, length[c]));
     end
     if (errors != 0) fail($sformatf("%0d mismatches at scan_out", errors));
+    if (cell_errors != 0) fail($sformatf("%0d flop samples differ from the described order", cell_errors));
     if (longest - shortest > 1) fail($sformatf("chain lengths differ by %0d", longest - shortest));
     $display("scan-sim: PASS");
     $finish;

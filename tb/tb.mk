@@ -4,8 +4,7 @@ VERIF_DIR ?= build/verif
 VERIF_RTL ?= $(RTL_FILES)
 VERIF_MODELS := tb/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv
 
-NETLIST_SCAN ?= $(BUILD)/place/$(BLOCK).v
-SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+SCAN_DESCRIPTION ?= $(BUILD)/place/$(BLOCK)_scan_chains.txt
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 BENCH_DIR := $(VERIF_DIR)/bench
@@ -34,13 +33,12 @@ latency:
 	@printf '%s\n' $(VERIF_RTL) $(VERIF_MODELS) tb/pdoa_latency_tb.sv > $(VERIF_DIR)/latency/files.f
 	$(call verif_run,latency,$(VERIF_DIR)/latency/latency.log,$(call SIM_EVENT,pdoa_latency_tb,$(VERIF_DIR)/latency/files.f,))
 
-# Shift through all twelve chains of the placed or final netlist
-scan-sim:
+# Shift through all twelve chains of the netlist that a chain description names
+scan-sim: $(SCAN_DESCRIPTION)
 	@mkdir -p $(VERIF_DIR)/scan
-	@python3 scripts/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(NETLIST_SCAN) \
-	  --cells $(CELL_MODELS) --out $(VERIF_DIR)/scan
-	@printf '%s\n' $(VERIF_DIR)/scan/cells.v tb/fakeram_256x64.sv $(NETLIST_SCAN) tb/pdoa_scan_tb.sv \
-	  > $(VERIF_DIR)/scan/files.f
+	@python3 scripts/scan_chains.py prepare --description $(SCAN_DESCRIPTION) --setup $(FLOW_SETUP) \
+	  --cells $(CELL_MODELS) --models tb/fakeram_256x64.sv --bench tb/pdoa_scan_tb.sv --out $(VERIF_DIR)/scan \
+	  || { echo "scan-sim: FAIL, $(SCAN_DESCRIPTION) does not hold"; exit 1; }
 	$(call verif_run,scan-sim,$(VERIF_DIR)/scan/scan.log,$(call SIM_NETLIST,pdoa_scan_tb,$(VERIF_DIR)/scan/files.f,-f $(VERIF_DIR)/scan/chains.f))
 
 # Build the top-level testbench once

@@ -29,6 +29,8 @@ constraints        ``constraints/pdoa_func.sdc``,           block budgets by mod
                    ``constraints/pdoa_shift.sdc``
 Vt and leakage     ``build/pdoa/eco/leakage.rpt``           Vt mix and leakage at TT,
                                                             before and after the ECO
+scan chains        ``build/pdoa/eco/pdoa_scan_chains.txt``  chip-level test patterns
+                                                            (see Test)
 =================  =======================================  ===========================
 
 Each timing view is written in a session of its own corner, from a copy of
@@ -88,9 +90,89 @@ budget at the block's pins.
 Test
 ----
 
-Full scan has 12 chains of equal length (within one flop). ``scan_en`` is
-held at 0 in functional mode. The five flops of the two reset
-synchronizers are the only registers outside the chains. Chain contents
-invert between flops, because
-the kit's scan flops have only an inverted output; the order and inversion
-of each chain are written by the flow to ``build/pdoa/place/scan_chains.txt``.
+Full scan has 12 chains, from ``scan_in[n]`` to ``scan_out[n]``, whose
+lengths differ by at most one flop. The five flops of the two reset
+synchronizers are the only registers outside the chains.
+
+``scan_en`` is active high, as in the RTL. Hold it at 1 to shift and at 0 in
+functional mode. It also drives the test enable of every clock gate, so all
+scan flops are clocked while you shift.
+
+In scan shift you must drive ``core_clk`` and ``fab_clk`` from the same
+100 MHz tester clock, in phase. Every scan flop shifts on the rising edge.
+Chains 10 and 11 pass from the ``core_clk`` tree into the ``fab_clk`` tree
+and back, with a lockup latch at each of the four crossings. The latch is
+clocked by the flop before it and is transparent while that clock is low, so
+it holds the bit through the high phase. It adds hold margin between the two
+trees and no shift cycle.
+
+Scan chain description
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the chains of the ECO's layout to
+``build/pdoa/eco/pdoa_scan_chains.txt``. They are traced in the netlist
+``build/pdoa/eco/pdoa.v`` from each ``scan_in`` port through the scan input
+and output of every cell to a ``scan_out`` port, and a trace of
+``build/pdoa/eco/pdoa.def`` must give the same chains. The file is then
+checked: each chain ends on its own ``scan_out`` port, every scan flop is on
+exactly one chain, the lengths differ by at most one flop, and every change
+of clock has exactly one lockup latch. Before the hand-off completes, the
+scan shift simulation runs on the netlist that the file names and requires
+every flop to hold the bits in the order and polarity that the file gives.
+The description you receive is therefore the one that was simulated.
+
+The file is plain text. Its header lines begin with ``#`` and give the
+netlist and layout with their SHA-256 sums, the ``scan_en`` level, the shift
+clock, the cell types that invert the chain data, the totals and a summary
+line for each chain. Every other line is one element of a chain, in shift
+order, with these columns:
+
+============  ==============================================================
+column        content
+============  ==============================================================
+chain         chain number, on ``scan_in[chain]`` and ``scan_out[chain]``
+position      place in shift order, 0 for the ``scan_in`` port
+kind          ``in`` (scan-in port), ``flop``, ``lockup`` or ``out``
+              (scan-out port)
+cell          instance name in the netlist, without the Verilog escape, or
+              the port name
+master        cell type
+clock         clock port that times the cell
+in            pin that takes the chain data (``SI``, or ``D`` of a latch)
+out           pin that drives the chain data (``QN``, or ``Q`` of a latch)
+wire_inv      1 where an odd number of inverters lies on the wire before the
+              element
+cell_inv      1 where the cell drives the complement of the data it takes
+polarity      1 where the data driven by the element is the complement of
+              the bit applied at ``scan_in``
+============  ==============================================================
+
+A port has a dash in the columns that do not apply to it. These lines of
+the ECO's description show the first lockup latch of chain 10::
+
+    # chain 10 scan_in[10] scan_out[10] length 542 lockups 2 polarity 0
+      10  93  flop    u_control.angle_table[139]$_SDFF_PP0_  SDFHx1_ASAP7_75t_R  core_clk  SI  QN  0  1  1
+      10  94  lockup  scan_lockup_10_93                      DLLx1_ASAP7_75t_R   core_clk  D   Q   0  0  1
+      10  95  flop    u_enable_seen_sync.stage1$_SDFF_PP0_   SDFHx1_ASAP7_75t_R  fab_clk   SI  QN  0  1  0
+
+The kit's scan flops (``SDFHx1`` to ``SDFHx4``) have only an inverted
+output, so each flop drives on ``QN`` the complement of the bit it took on
+``SI``, and a bit is inverted once for every flop that it passes. The
+lockup latches (``DLLx1``) do not invert. On the ECO's layout the chain
+wires hold 995 buffers and 84 inverters, and the inverters come in pairs,
+so no wire inverts. A chain of odd length thus delivers at ``scan_out`` the
+complement of what entered at ``scan_in``.
+
+==========  ==============  ==========================  ===============
+chains      flops           lockup latches              ``scan_out``
+==========  ==============  ==========================  ===============
+0 to 9      543 each        none                        inverted
+10 and 11   542 each        two each, after the 93rd    not inverted
+                            and the 448th flop
+==========  ==============  ==========================  ===============
+
+You can write the description of any step's layout with
+``make build/pdoa/<step>/pdoa_scan_chains.txt`` (``place``, ``final`` or
+``eco``) and shift through it with
+``make scan-sim SCAN_DESCRIPTION=<file>``. The testbench guide describes
+that simulation.

@@ -14,8 +14,9 @@ check                  target                       result                   see
                        after each reset, four-state each release order       its result valid bit
 ``make latency``       sample to bank write at      5 edges in both chains,  an extra register in chain B
                        most 7 edges, equal          2,032 writes each        (5 against 6 edges)
-``make scan-sim``      12 chains within one flop,   553 or 554 flops, 754    chain reports with one flop left
-                       shift through every chain    shifts, no mismatch      out of chain 0, and of chain 5
+``make scan-sim``      12 chains within one flop,   553 or 554 flops, 754    chain descriptions with chain 5 cut
+                       shift through every chain    shifts, no mismatch      short, and with two flops of chain
+                                                                             3 swapped
 ``make test-long``     24-bit saturation in each    BENCH PASS, 24 million   a top that clears chain B's
                        chain                        cycles                   saturation flag every cycle
 ``make clock-tree``    insertion at most 350 ps,    219 / 24 ps at SS,       ``CLOCK_MAX_SKEW=20`` (24.6 ps over

@@ -82,10 +82,19 @@ Supplies
 
 Signals use M1 to M7. M8 and M9 carry only the power grid, and the
 block's supply pins (``VDD`` and ``VSS``) lie on M9. The static IR drop
-inside the block is at most 3% per rail at the sign-off workload, with
-1.0 mW counted for each SRAM. Because drops in the chip grid and in the
-block add, the chip grid must be designed for what is left of its own
-budget at the block's pins.
+inside the block is at most 3% per rail at the sign-off workload (34.2 mW
+at TT). The analysis feeds each rail from 12 bumps in a checkerboard of
+43.2 um, each centred on a crossing of that rail's M8 and M9 straps. If your
+grid feeds the M9 straps elsewhere or more sparsely, the block's share of
+the drop grows.
+
+Each SRAM counts 3.83 mW in that analysis: 2.825 mW from its Liberty view
+(1.345 pJ on each edge of its clock, signal pins and leakage) and 1.0 mW
+that the limits add to each instance. The specification takes 1.0 mW for
+an SRAM, so the block's figures (1.43% on VDD, 1.38% on VSS) are on the safe
+side. The SRAM's view is typical only, so both are estimates. Because drops
+in the chip grid and in the block add, the chip grid must be designed for
+what is left of its own budget at the block's pins.
 
 Test
 ----

@@ -393,6 +393,18 @@ a pair carries a soft placement blockage, except for an 8 um mouth at its
 inner end where the pair's adders sit, because logic placed deep in the
 channel crowded the routes to the bank pins.
 
+Size
+~~~~
+
+The requirements estimate about 50,000 placed cells. The first full
+synthesis gave about 2,900 cells a search lane and 32,578 placed cells at
+L = 4, the largest lane count they accept (``runs/lanes.rst``). The planned
+size is therefore corrected to about 35,000 placed cells, and the limits
+bound the placed cells at twice that, 70,000. The routed design of run 8 in
+``runs/table.rst`` has 33,940 cells and 3,071 taps. The shortfall against
+the estimate of 50,000 stays an open item, because no logic is added to
+reach a size.
+
 Outline
 ~~~~~~~
 
@@ -463,10 +475,27 @@ Power grid
 Signals use M1 to M7. The grid runs rails on M1 and M2, straps on M5 and
 M6 at a 5.4 um pitch, 0.544 um straps on M7 at 10.8 um, and 1.6 um straps
 on M8 and M9 at 21.6 um. Each bank's M4 supply bars join the M5 straps
-that cross it. The
-block's supply pins lie on M9. The static drop was computed from 12 feed
-points a rail on M9, in a checkerboard of 43.2 um (the bump pattern that
-the chip grid is assumed to provide), with 1.0 mW counted for each SRAM.
+that cross it. The block's supply pins lie on M9.
+
+The static drop is computed at the sign-off workload's power (34.2 mW at
+TT), fed from 12 bumps a rail on M9. The bumps form a checkerboard of
+43.2 um per rail, the pattern that the chip grid is assumed to provide, and
+each bump is centred on a crossing of its own rail's M8 and M9 straps and
+covers 8 um of the M9 strap. The M8 straps of the two rails lie 3.2 um
+apart, so bumps placed at one height for both rails would sit 1.6 um from a
+VDD crossing but 4.8 um from a VSS crossing. At the kit's M9 resistance
+(about 0.25 ohm per um of a 1.6 um strap) that alone raised the VSS drop
+from 1.38% to 2.94% (``runs/ir_feed_points.rst``).
+
+Each SRAM counts 3.83 mW in this run, against the 1.0 mW that the
+specification takes for it. Its Liberty view charges 1.345 pJ on both the
+rising and the falling edge of its clock pin (2.690 mW at 1 GHz), about
+3 uW on its signal pins and 0.129 mW of leakage, 2.825 mW together, and the
+limits add 1.0 mW to each instance on top of that. The eight banks thus
+draw 30.6 mW of the 34.2 mW, and the drop figures overstate what the
+specification's 1.0 mW per SRAM would give. The worst drop of both rails
+(1.43% on VDD, 1.38% on VSS) is at the clock buffers of bank A0 on the
+north edge, in the 17 um band above the last M8 strap.
 
 Leakage recovery
 ----------------

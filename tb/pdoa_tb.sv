@@ -1995,6 +1995,7 @@ module pdoa_tb;
     // core reset alone
 
     static task run_core_reset();
+      string       read_name;
       int          ticket;
       int          tickets [12];
       int          after;
@@ -2092,6 +2093,27 @@ module pdoa_tb;
         core_wait(30);
         core_reset_release(first_edge);
         status_idle_check("STATUS after the reset during a handshake");
+      end
+
+      // The slave sees the core reset through a two-flop synchronizer, so a read taken at the second fabric edge
+      // after the reset falls is decoded as if the core ran, and must then be refused before its request goes out.
+      note("core reset one fabric cycle before a STATUS or CIR read");
+      for (int i = 0; i < 2; i++) begin
+        read_name = (i == 0) ? "STATUS" : "CIR";
+        fab_wait(1);
+        edge0 = fab_cycle;
+        #1.0 core_reset_assert();
+        fab_wait(1);
+        post_read(i == 0 ? ADDR_STATUS : cir_address(0, 3, 1), ticket);
+        check_response(ticket, RESP_ERROR, '0, '0,
+                       $sformatf("%s read taken one fabric cycle after the core reset", read_name));
+        if (rsp_accept_fab[ticket % SLOTS] != edge0 + 2)
+          fail("bench: read not taken at the second fabric edge of the core reset");
+        note($sformatf("%s read taken at the second fabric edge of a core reset: ERROR after %0d fabric cycles", read_name,
+                       rsp_done_fab[ticket % SLOTS] - rsp_accept_fab[ticket % SLOTS]));
+        core_wait(30);
+        core_reset_release(first_edge);
+        status_idle_check("STATUS after a core reset ahead of a read");
       end
 
       // offer a preamble right after the release

@@ -128,6 +128,10 @@ final: $(ROUTED_DEF) $(FINAL_DEF) $(FINAL_GDS)
 # Each timing view is written in a session of its own corner, from a copy
 # of the functional constraints without driving cells.
 VIEW_CORNERS := slow typical fast
+
+# The view writer leaves 0.70 V and 25 C in every view, so each view takes
+# the operating conditions of a cell library of its own corner.
+corner_library = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))_nldm_220123.lib
 VIEW_SDC := $(FINAL_DIR)/$(BLOCK)_views.sdc
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(BLOCK)_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(BLOCK)_$(corner).spef)
@@ -137,22 +141,24 @@ $(VIEW_SDC): $(SDC_FUNC)
 	@mkdir -p $(FINAL_DIR)
 	@grep -v "^set_driving_cell" $< > $@
 
-$(FINAL_DIR)/$(BLOCK)_%.lib: $(FINAL_DEF) $(VIEW_SDC) flow/$(BLOCK)/final.tcl
+$(FINAL_DIR)/$(BLOCK)_%.lib: $(FINAL_DEF) $(VIEW_SDC) flow/$(BLOCK)/final.tcl scripts/liberty_conditions.py
 	@echo "final: timing view at the $* corner"
 	@FLOW_STEP=7_$*_view FLOW_SCRIPT=flow/$(BLOCK)/final.tcl FLOW_PART=model FLOW_CORNER=$* \
 	  FLOW_INPUT=$(FINAL_DIR)/6_1_final.odb FLOW_DIR=$(FINAL_DIR) FLOW_CHECK=0 FLOW_SETUP=$(FLOW_SETUP) \
 	  FLOW_SDC=$(VIEW_SDC) $(PNR_RUN) > $(FINAL_DIR)/7_$*_view.log 2>&1 || { tail -30 $(FINAL_DIR)/7_$*_view.log; exit 1; }
 	@rm -f $(FINAL_DIR)/7_$*_view.odb $(FINAL_DIR)/7_$*_view.def
+	@python3 scripts/liberty_conditions.py --view $@ --reference $(call corner_library,$*) || { rm -f $@; exit 1; }
 
 # Views of the ECO's layout, the database at the final Vt mix
 ECO_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/eco/$(BLOCK)_$(corner).lib)
 
-$(BUILD)/eco/$(BLOCK)_%.lib: $(BUILD)/eco/$(BLOCK).def $(VIEW_SDC) flow/$(BLOCK)/final.tcl
+$(BUILD)/eco/$(BLOCK)_%.lib: $(BUILD)/eco/$(BLOCK).def $(VIEW_SDC) flow/$(BLOCK)/final.tcl scripts/liberty_conditions.py
 	@echo "eco: timing view at the $* corner"
 	@FLOW_STEP=7_$*_view FLOW_SCRIPT=flow/$(BLOCK)/final.tcl FLOW_PART=model FLOW_CORNER=$* \
 	  FLOW_INPUT=$(BUILD)/eco/6_2_eco.odb FLOW_DIR=$(BUILD)/eco FLOW_CHECK=0 FLOW_SETUP=$(FLOW_SETUP) \
 	  FLOW_SDC=$(VIEW_SDC) $(PNR_RUN) > $(BUILD)/eco/7_$*_view.log 2>&1 || { tail -30 $(BUILD)/eco/7_$*_view.log; exit 1; }
 	@rm -f $(BUILD)/eco/7_$*_view.odb $(BUILD)/eco/7_$*_view.def
+	@python3 scripts/liberty_conditions.py --view $@ --reference $(call corner_library,$*) || { rm -f $@; exit 1; }
 
 # The kit has one set of extraction rules, so every corner gets the same wires
 $(FINAL_DIR)/$(BLOCK)_%.spef: $(FINAL_DEF)

@@ -12,30 +12,99 @@ Views
 
 ``make handoff`` builds the views that go to chip integration from a clean
 checkout. They are taken from the layout after the leakage recovery ECO,
-which is the database at the final Vt mix. None of them is committed.
+which is the database at the final Vt mix. None of them is committed, and
+``build/pdoa/eco/manifest.txt`` lists each file with its size and SHA-256
+sum.
 
-=================  =======================================  ===========================
-view               file                                     use
-=================  =======================================  ===========================
-layout             ``build/pdoa/eco/pdoa.gds``              GDS merge at the top
-abstract           ``build/pdoa/eco/pdoa.lef``              top-level placement, routing
-timing             ``build/pdoa/eco/pdoa_<corner>.lib``     top-level timing, one view
-                                                            per corner (slow, typical,
-                                                            fast)
-netlist            ``build/pdoa/eco/pdoa.v``                top-level simulation, LVS
-parasitics         ``build/pdoa/eco/pdoa.spef``             flat timing (one RC set
-                                                            serves every corner)
-constraints        ``constraints/pdoa_func.sdc``,           block budgets by mode
-                   ``constraints/pdoa_shift.sdc``
-Vt and leakage     ``build/pdoa/eco/leakage.rpt``           Vt mix and leakage at TT,
-                                                            before and after the ECO
-scan chains        ``build/pdoa/eco/pdoa_scan_chains.txt``  chip-level test patterns
-                                                            (see Test)
-=================  =======================================  ===========================
+==================  ========================================  ===========================
+view                file (in ``build/pdoa/eco/``)             use
+==================  ========================================  ===========================
+layout              ``pdoa.gds``                              GDS merge at the top
+abstract            ``pdoa.lef``                              top-level placement, routing
+timing              ``pdoa_slow.lib``, ``pdoa_typical.lib``,  top-level timing, one view
+                    ``pdoa_fast.lib``                         per corner
+logical netlist     ``pdoa.v``                                top-level simulation and
+                                                              equivalence
+physical netlist    ``pdoa_lvs.v``                            LVS: every instance with
+                                                              its ``VDD`` and ``VSS``
+                                                              pins, taps, fill and decaps
+                                                              included
+parasitics          ``pdoa.spef``                             flat timing (one RC set
+                                                              serves every corner)
+constraints         see Constraints                           block budgets by mode
+Vt and leakage      ``pdoa_vt_leakage.rpt``                   Vt mix of the final
+                                                              database and leakage at TT,
+                                                              before and after the ECO
+scan chains         ``pdoa_scan_chains.txt``                  chip-level test patterns
+                                                              (see Test)
+==================  ========================================  ===========================
 
-Each timing view is written in a session of its own corner, from a copy of
-the SDC without driving cells, so that the fast view does not carry the slow
-clock-to-output.
+The logical netlist leaves out taps, fill and decaps and has no supply
+pins, so use it for simulation only. ``make handoff`` compares the physical
+netlist master by master with the layout (90,602 instances, of which 56,654
+are taps, fill and decaps) before it completes.
+
+Timing views
+~~~~~~~~~~~~
+
+Each timing view is the routed block as one Liberty cell, written by the
+place-and-route tool in a session of its own corner:
+
+==================  ==========================  ==============
+view                cell libraries              conditions
+==================  ==========================  ==============
+``pdoa_slow``       SS, RVT, LVT and SLVT       0.63 V, 100 C
+``pdoa_typical``    TT, RVT, LVT and SLVT       0.70 V, 25 C
+``pdoa_fast``       FF, RVT, LVT and SLVT       0.77 V, 0 C
+==================  ==========================  ==============
+
+Every view uses the extracted parasitics of the one RC set that the kit
+provides, and the functional constraints without driving cells, so that
+the fast view does not carry the slow library's driver. The OCV derates of
+those constraints (5% on cells and wires, 10% on the SRAM) are in the arcs.
+The SRAM has a typical view only, which every corner uses, so the arcs
+through its clock-to-output and setup, and therefore every path through
+the banks, are estimates.
+
+The block's own clock trees are in the views. When you balance the chip's
+clock tree, take the insertion of the block from its clock pin to its
+registers as below (ECO layout, ``make clock-tree`` script, every register
+and SRAM clock pin, midway between early and late arrival):
+
+=======  ======================  ======================  ===================
+corner   ``core_clk`` (ps)       ``fab_clk`` (ps)        ``core_clk`` SRAMs
+=======  ======================  ======================  ===================
+SS       194.6 to 224.6          200.3 to 209.6          199.8 to 213.7
+TT       147.3 to 167.9          147.0 to 156.1          150.4 to 160.7
+FF       120.4 to 136.7          115.9 to 125.7          122.9 to 131.1
+=======  ======================  ======================  ===================
+
+What the block assumes
+----------------------
+
+The block was signed off under the conditions below. Each is described in
+the section named in the last column.
+
+=================  ==========================================  ===============
+item               assumption                                  section
+=================  ==========================================  ===============
+drivers            every input driven no weaker than           Pins
+                   ``BUFx4_ASAP7_75t_R``
+loads              at most 5 fF on every output                Pins
+budgets            400 ps outside the block on the sample      Pins,
+                   inputs, 500 ps each way on the result       Constraints
+                   port, 2.25 ns each way on AHB-Lite
+clock arrival      the budgets count from the block's mean     Constraints
+                   clock arrival, not from its clock pin
+reset release      each reset released on its own clock's      Clocks and
+                   domain, the AHB master idle while           resets
+                   ``fab_rst_n`` is low
+scan clocking      both clock ports driven by one 100 MHz      Test
+                   tester clock, in phase, ``scan_en`` at 1
+IR share           the block takes up to 3% of the supply per  Supplies
+                   rail inside it, and your grid's drop to
+                   its M9 pins adds to that
+=================  ==========================================  ===============
 
 Clocks and resets
 -----------------

@@ -355,17 +355,17 @@ writes. Each domain's synchronized reset is ORed into its gate enables.
 Crossings
 ~~~~~~~~~
 
-==========================  =============  ===============================
-signal                      direction      scheme
-==========================  =============  ===============================
-enable                      fabric to core two-flop synchronizer
-core enable (fed back)      core to fabric two-flop synchronizer
-core reset state            core to fabric two-flop synchronizer
-configuration registers     fabric to core held data, loaded after the
-                                           synchronized enable
-host request                fabric to core four-phase handshake, held data
-host response               core to fabric held data of the same handshake
-==========================  =============  ===============================
+==========================  ================  ===============================
+signal                      direction         scheme
+==========================  ================  ===============================
+enable                      fabric to core    two-flop synchronizer
+core enable (fed back)      core to fabric    two-flop synchronizer
+core reset state            core to fabric    two-flop synchronizer
+configuration registers     fabric to core    held data, loaded after the
+                                              synchronized enable
+host request                fabric to core    four-phase handshake, held data
+host response               core to fabric    held data of the same handshake
+==========================  ================  ===============================
 
 Floorplan
 ---------

@@ -33,13 +33,13 @@ the database, and moves each bank row inward from its core edge by the
 least amount that puts its pins on the tracks. On the final outline that
 is 0.042 um for chain A and 0.024 um for chain B.
 
-========================  ==================  ===================
-run                       chain A             chain B
-========================  ==================  ===================
-flush rows, 129.60 um     on the tracks       492 pins, no access
-flush rows, 130.41 um     492 pins, no access 492 pins, no access
-rows moved onto tracks    on the tracks       on the tracks
-========================  ==================  ===================
+========================  ====================  ====================
+run                       chain A               chain B
+========================  ====================  ====================
+flush rows, 129.60 um     on the tracks         492 pins, no access
+flush rows, 130.41 um     492 pins, no access   492 pins, no access
+rows moved onto tracks    on the tracks         on the tracks
+========================  ====================  ====================
 
 Detailed routing then closed at zero violations in six iterations (2,855
 after the first).

@@ -53,27 +53,27 @@ command's own figure on the workload run, and includes the SRAMs' 1.031 mW.
 Timing is from the command's timing group on each layout (worst slack in
 ps, over all endpoints).
 
-=================================  ===========  ===========
-figure                             closed       ECO
-=================================  ===========  ===========
-RVT cells                          81.2%        91.6%
-LVT cells                          13.4%        6.4%
-SLVT cells                         5.4%         2.0%
-RVT cells' leakage                 3.250 uW     3.598 uW
-LVT cells' leakage                 4.849 uW     2.618 uW
-SLVT cells' leakage                17.410 uW    6.332 uW
-standard-cell leakage, TT          25.509 uW    12.547 uW
-SRAM leakage, TT                   1,031.2 uW   1,031.2 uW
-sign-off leakage, TT, workload     1.0659 mW    1.0490 mW
-setup, func, SS                    +41.1        +19.4
-setup, shift, SS                   +4,825.5     +4,804.2
-hold, func, SS                     +42.9        +47.8
-hold, shift, SS                    +40.9        +47.8
-hold, func, FF                     +14.0        +14.0
-hold, shift, FF                    +11.8        +14.0
-core_clk insertion / skew, SS      218.9 / 23.7 218.9 / 23.7
-static IR drop, VSS                2.947%       2.945%
-=================================  ===========  ===========
+=================================  =============  =============
+figure                             closed         ECO
+=================================  =============  =============
+RVT cells                          81.2%          91.6%
+LVT cells                          13.4%          6.4%
+SLVT cells                         5.4%           2.0%
+RVT cells' leakage                 3.250 uW       3.598 uW
+LVT cells' leakage                 4.849 uW       2.618 uW
+SLVT cells' leakage                17.410 uW      6.332 uW
+standard-cell leakage, TT          25.509 uW      12.547 uW
+SRAM leakage, TT                   1,031.2 uW     1,031.2 uW
+sign-off leakage, TT, workload     1.0659 mW      1.0490 mW
+setup, func, SS                    +41.1          +19.4
+setup, shift, SS                   +4,825.5       +4,804.2
+hold, func, SS                     +42.9          +47.8
+hold, shift, SS                    +40.9          +47.8
+hold, func, FF                     +14.0          +14.0
+hold, shift, FF                    +11.8          +14.0
+core_clk insertion / skew, SS      218.9 / 23.7   218.9 / 23.7
+static IR drop, VSS                2.947%         2.945%
+=================================  =============  =============
 
 Standard-cell leakage fell by 50.8%. The 34,232 cells are the same
 instances in the same places. Setup at SS lost 21.7 ps but kept a margin

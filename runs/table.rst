@@ -9,36 +9,36 @@ final global route, DRC the detailed router's count. Area is the routed
 cell area, taps and fill aside, and utilization counts cells, taps and
 macros over the core.
 
-===  ==============================  =============  ========  =========  ==============  ========  =====  ==================
-run  change                          stage reached  setup SS  TNS        hold FF         overflow  DRC    area, utilization
-===  ==============================  =============  ========  =========  ==============  ========  =====  ==================
-1    first clock tree and route      global route   +22.5     0          +16.8 (flow)    0         n/a    5,359.0 um2, 52.7%
+===  ==============================  ==============  ========  =========  ==============  ========  =====  ==================
+run  change                          stage reached   setup SS  TNS        hold FF         overflow  DRC    area, utilization
+===  ==============================  ==============  ========  =========  ==============  ========  =====  ==================
+1    first clock tree and route      global route    +22.5     0          +16.8 (flow)    0         n/a    5,359.0 um2, 52.7%
      flow, banks flush with the      (detailed
      core edges                      route refused)
-2    chain B moved onto the M4       routed         +29.3     0          +11.1 (flow)    0         0      5,332.9 um2, 52.6%
-     tracks                                         (flow)
-3    outline for 52% routed          global route   +23.3     0          +18.0 (flow)    0         n/a    5,339.3 um2, 52.0%
+2    chain B moved onto the M4       routed          +29.3     0          +11.1 (flow)    0         0      5,332.9 um2, 52.6%
+     tracks                                          (flow)
+3    outline for 52% routed          global route    +23.3     0          +18.0 (flow)    0         n/a    5,339.3 um2, 52.0%
                                      (detailed
                                      route refused)
-4    both bank rows onto the M4      sign-off       +31.7     0          +13.5 func,     0         0      5,336.5 um2, 52.0%
-     tracks, net names apart from                                        -32.5 shift
-     instance names                                                      (sign-off)
-5    shift mode timed in the flow,   sign-off       +41.1     0          +14.0 func,     0         0      5,358.0 um2, 52.1%
-     fabric tree delayed to the                                          +11.8 shift
-     core tree                                                           (sign-off)
-6    leakage ECO, Vt swap by slack   sign-off       +19.4     0          +14.0 func,     0         0      5,358.0 um2, 52.1%
-     on run 5                                                            +14.0 shift
-                                                                         (sign-off)
-7    tracker and AHB rework; core    routed         +31.6     0          n/a             0         0      5,247.3 um2, 52.2%
-     resized from the netlist                       (flow)                                                      (outline moved)
+4    both bank rows onto the M4      sign-off        +31.7     0          +13.5 func,     0         0      5,336.5 um2, 52.0%
+     tracks, net names apart from                                         -32.5 shift
+     instance names                                                       (sign-off)
+5    shift mode timed in the flow,   sign-off        +41.1     0          +14.0 func,     0         0      5,358.0 um2, 52.1%
+     fabric tree delayed to the                                           +11.8 shift
+     core tree                                                            (sign-off)
+6    leakage ECO, Vt swap by slack   sign-off        +19.4     0          +14.0 func,     0         0      5,358.0 um2, 52.1%
+     on run 5                                                             +14.0 shift
+                                                                          (sign-off)
+7    tracker and AHB rework; core    routed          +31.6     0          n/a             0         0      5,247.3 um2, 52.2%
+     resized from the netlist                        (flow)                                                (outline moved)
      (stopped)
-8    run 7 on the frozen outline     sign-off       +32.5     0          +14.0 func,     0         0      5,273.3 um2, 51.7%
-                                                                         +5.3 shift
-                                                                         (sign-off)
-9    leakage ECO on run 8            sign-off       +20.1     0          +15.0 func,     0         0      5,273.3 um2, 51.7%
-                                                                         +5.2 shift
-                                                                         (sign-off)
-===  ==============================  =============  ========  =========  ==============  ========  =====  ==================
+8    run 7 on the frozen outline     sign-off        +32.5     0          +14.0 func,     0         0      5,273.3 um2, 51.7%
+                                                                          +5.3 shift
+                                                                          (sign-off)
+9    leakage ECO on run 8            sign-off        +20.1     0          +15.0 func,     0         0      5,273.3 um2, 51.7%
+                                                                          +5.2 shift
+                                                                          (sign-off)
+===  ==============================  ==============  ========  =========  ==============  ========  =====  ==================
 
 The records of the decisive runs are ``bank_pin_access.rst`` (runs 1 to
 4), ``utilization.rst`` (runs 2 and 3), ``clock_tree.rst`` and

@@ -33,7 +33,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tb/tb.mk
 
-.PHONY: all synth floorplan place cts route final handoff clock-tree signoff routed-picture early equiv check-constraints check-floorplan vt-mix picture ci test clean FORCE
+.PHONY: all synth floorplan place cts route final handoff handoff-sdc clock-tree signoff routed-picture early equiv check-constraints check-floorplan vt-mix picture ci test clean FORCE
 all: place
 
 # Synthesis
@@ -165,9 +165,64 @@ $(VT_REPORT): $(FINAL_DEF) $(FINAL_DIR)/$(BLOCK)_typical.lib scripts/vt_mix.py
 
 # The hand-off is the ECO's layout, at the final Vt mix
 HANDOFF_DIR := $(BUILD)/eco
-handoff: $(HANDOFF_DIR)/$(BLOCK).gds $(ECO_VIEW_LIBS) $(HANDOFF_DIR)/leakage.rpt $(VT_REPORT)
+
+# Hand-off constraints, one file a mode and corner
+# The block's own port budgets count from the mean clock arrival, which
+# only the sign-off's helper file can place. Each copy holds them as plain
+# delays, and is checked port by port against the block's own constraints
+# on the same layout. Both run in OpenROAD, the sign-off's timer, because
+# the place-and-route tool reads an output delay with a reference pin
+# against another clock arrival than sign-off does.
+# HANDOFF_CASES=func_slow HANDOFF_DROP='[get_ports res_ready]' checks a
+# copy without the first line that holds the text, and shows the check
+# failing.
+HANDOFF_MODES := func shift
+HANDOFF_CASES ?= $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+HANDOFF_LAYOUT ?= $(HANDOFF_DIR)/$(BLOCK).def
+HANDOFF_SPEF ?= $(HANDOFF_DIR)/$(BLOCK).spef
+HANDOFF_TOLERANCE ?= 0.5
+HANDOFF_THREADS ?= $(THREADS)
+HANDOFF_TIMER ?= openroad -threads $(HANDOFF_THREADS) -no_splash -exit
+HANDOFF_SDCS := $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(BLOCK)_$(case).sdc)
+HANDOFF_SDC_CHECKS := $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/handoff_sdc_$(case).rpt)
+HANDOFF_ENV = FLOW_SETUP=$(FLOW_SETUP) HANDOFF_MODE=$(firstword $(subst _, ,$*)) \
+  HANDOFF_CORNER=$(lastword $(subst _, ,$*)) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+  HANDOFF_TABLE=$(HANDOFF_DIR)/$(BLOCK)_$*.ports
+
+$(HANDOFF_DIR)/$(BLOCK)_%.sdc $(HANDOFF_DIR)/$(BLOCK)_%.ports: $(HANDOFF_LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) \
+  scripts/handoff_sdc.tcl scripts/port_timing.tcl
+	@echo "handoff: $* constraints on $(HANDOFF_LAYOUT)"
+	@$(HANDOFF_ENV) HANDOFF_BLOCK_SDC=constraints/$(BLOCK)_$(firstword $(subst _, ,$*)).sdc \
+	  HANDOFF_OUT=$(HANDOFF_DIR)/$(BLOCK)_$*.sdc $(HANDOFF_TIMER) scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_DIR)/handoff_sdc_$*.write.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/handoff_sdc_$*.write.log; rm -f $(HANDOFF_DIR)/$(BLOCK)_$*.sdc $(HANDOFF_DIR)/$(BLOCK)_$*.ports; exit 1; }
+	@grep "^handoff:" $(HANDOFF_DIR)/handoff_sdc_$*.write.log
+
+$(HANDOFF_DIR)/handoff_sdc_%.rpt: $(HANDOFF_DIR)/$(BLOCK)_%.sdc $(HANDOFF_DIR)/$(BLOCK)_%.ports \
+  scripts/check_handoff_sdc.tcl scripts/port_timing.tcl $(if $(HANDOFF_DROP),FORCE)
+	@rm -f $@; sdc=$<; \
+	if [ -n '$(HANDOFF_DROP)' ]; then \
+	  sdc=$(HANDOFF_DIR)/$(BLOCK)_$*_dropped.sdc; \
+	  awk -v text='$(HANDOFF_DROP)' -v copy=$$sdc '!gone && index($$0, text) { gone = 1; print "check-handoff: $* dropped: " $$0; next } \
+	    { print > copy } END { exit !gone }' $< || { echo "check-handoff: $* no line holds '$(HANDOFF_DROP)'"; rm -f $$sdc; exit 1; }; \
+	fi; \
+	echo "check-handoff: $* $$sdc against the block's own constraints"; \
+	$(HANDOFF_ENV) HANDOFF_SDC=$$sdc HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) $(HANDOFF_TIMER) scripts/check_handoff_sdc.tcl \
+	  > $(HANDOFF_DIR)/handoff_sdc_$*.log 2>&1; \
+	status=$$?; grep "^check-handoff:" $(HANDOFF_DIR)/handoff_sdc_$*.log > $@.new; cat $@.new; \
+	if ! grep -q "FAIL\|PASS" $@.new; then tail -5 $(HANDOFF_DIR)/handoff_sdc_$*.log; fi; \
+	if [ $$status != 0 ] || ! grep -q "PASS" $@.new; then rm -f $@.new; exit 1; fi; \
+	mv $@.new $@
+
+# Keep every copy and its table once checked
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(HANDOFF_DIR)/$(BLOCK)_$(mode)_$(corner).sdc $(HANDOFF_DIR)/$(BLOCK)_$(mode)_$(corner).ports))
+
+handoff-sdc: $(HANDOFF_SDC_CHECKS)
+
+handoff: $(HANDOFF_DIR)/$(BLOCK).gds $(ECO_VIEW_LIBS) $(HANDOFF_DIR)/leakage.rpt $(VT_REPORT) $(HANDOFF_SDC_CHECKS)
 	@ls -l $(HANDOFF_DIR)/$(BLOCK).gds $(HANDOFF_DIR)/$(BLOCK).lef $(ECO_VIEW_LIBS) $(HANDOFF_DIR)/$(BLOCK).v \
-	  $(HANDOFF_DIR)/$(BLOCK).spef $(HANDOFF_DIR)/leakage.rpt constraints/$(BLOCK)_*.sdc
+	  $(HANDOFF_DIR)/$(BLOCK).spef $(HANDOFF_DIR)/leakage.rpt $(HANDOFF_SDCS)
 
 # Clock insertion and skew of the routed design at each corner
 # CLOCK_MAX_SKEW=20 shows the check failing.

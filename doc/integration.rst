@@ -25,8 +25,8 @@ timing             ``build/pdoa/eco/pdoa_<corner>.lib``     top-level timing, on
 netlist            ``build/pdoa/eco/pdoa.v``                top-level simulation, LVS
 parasitics         ``build/pdoa/eco/pdoa.spef``             flat timing (one RC set
                                                             serves every corner)
-constraints        ``constraints/pdoa_func.sdc``,           block budgets by mode
-                   ``constraints/pdoa_shift.sdc``
+constraints        ``build/pdoa/eco/pdoa_*_*.sdc``          block budgets, one file per
+                                                            mode (func, shift) and corner
 Vt and leakage     ``build/pdoa/eco/leakage.rpt``           Vt mix and leakage at TT,
                                                             before and after the ECO
 =================  =======================================  ===========================
@@ -72,8 +72,69 @@ south       ``scan_en``, ``scan_in``, ``scan_out``, east part
 ==========  ============================================================
 
 The port budgets count from the mean clock arrival at the block's
-registers. The chip's drivers must be no weaker than ``BUFx4_ASAP7_75t_R``
-and each output drives at most 5 fF.
+registers (see `Hand-off constraints`_). The chip's drivers must be no
+weaker than ``BUFx4_ASAP7_75t_R`` and each output drives at most 5 fF.
+
+Hand-off constraints
+--------------------
+
+The block's own constraints (``constraints/pdoa_func.sdc`` and
+``constraints/pdoa_shift.sdc``) place every port budget at the mean arrival
+of its clock at the block's registers. They take that arrival from a helper
+of the sign-off install, which names the register clock pin nearest the
+mean as the reference pin of each delay. You do not have that helper, so
+``make handoff`` writes one plain SDC per mode and corner instead, for
+example ``build/pdoa/eco/pdoa_func_slow.sdc``. Read the file of the corner
+that you time, with the timing view or netlist and parasitics of that
+corner.
+
+Each file carries the clocks, uncertainties, derates, case analysis,
+drivers, loads and exceptions of the block's own constraints line for line,
+with their reasons. Only the port delays differ. Each is a plain delay from
+the edge of its clock at the clock port, with ``-clock`` alone, and already
+holds the arrival of the clock at the reference register at that corner:
+
+* an input delay is the budget plus the arrival,
+* an output delay is the budget minus the arrival,
+* ``-max`` figures take the late arrival and ``-min`` figures the early one,
+  as OpenROAD's timer, which signs the block off, does for a reference pin
+  (the two differ by the 5% derates).
+
+So if your clock edge reaches ``core_clk`` at time T, the block's registers
+see it on average at T + 204.5 ps at SS. The sample ports, with their 400 ps
+budget, must be valid by T + 622.6 ps, and the slow file reads
+``set_input_delay -clock core_clk -max 622.620``. The result port leaves
+500 ps to the chip before the next edge as the registers see it, which the
+slow file gives as an output delay of 277.4 ps (500 less 222.6). Each file sets
+``clock_tree_built`` and so propagates its clocks, because the figures hold
+only with the routed tree in front of the registers. The figures count from
+the input of the ``BUFx4_ASAP7_75t_R`` that the constraints put on each
+clock port, 5 to 7 ps ahead of the pin at SS.
+
+The mean arrival of each clock over its registers, and the early and late
+arrival at the reference register, are in ps:
+
+=====  ========  =======  =====  =====  =====
+mode   clock     corner   mean   early  late
+=====  ========  =======  =====  =====  =====
+func   core_clk  slow     204.5  186.4  222.6
+func   core_clk  typical  153.9  141.1  166.7
+func   core_clk  fast     126.0  115.9  136.0
+func   fab_clk   slow     207.8  191.8  223.9
+func   fab_clk   typical  154.1  142.4  165.9
+func   fab_clk   fast     123.4  115.2  131.7
+shift  scan_clk  slow     204.9  186.7  223.1
+shift  scan_clk  typical  153.9  141.3  166.6
+shift  scan_clk  fast     125.7  116.4  135.0
+=====  ========  =======  =====  =====  =====
+
+The figures belong to this layout and are rebuilt with it. They come from
+the flow's own extraction, which puts the arrivals within 2.3 ps of those
+that sign-off's extraction gives. ``make handoff``
+checks each file by timing the routed block with it in a fresh session and
+comparing the setup and hold slack of every port with that of the block's
+own constraints. They must agree within 0.5 ps, and every port delay of the
+block's own constraints must be present in the file.
 
 Supplies
 --------

@@ -22,8 +22,9 @@ from the clock's edge with ``-clock`` alone. The timer counts a reference
 pin's late arrival for ``-max`` and its early arrival for ``-min``, for
 inputs and outputs alike, with no reconvergence credit. So an input delay
 becomes the budget plus that arrival, and an output delay the budget minus
-it. Each file sets ``clock_tree_built`` itself, because the figures hold
-only with propagated clocks.
+it. The block's switch between ideal and propagated clocks is resolved for
+the built tree, so each file holds a plain ``set_propagated_clock``,
+because the figures hold only with propagated clocks.
 
 =====  ========  =======  =======  =======  =======  ===================================
 mode   clock     corner   mean     early    late     reference register

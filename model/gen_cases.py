@@ -310,44 +310,52 @@ def case_drift(directory):
             f"the frequency word must stay within {band:.1f} of the carrier word {carrier}")
 
 
-def case_saturation(directory):
+# At one eighth of a turn per sample, (-128, -128) derotates to 722 along one axis at each of these
+# taps, as component (0 for I, 1 for Q) and sign. (-100, -100) gives 564, which stays below the limit.
+SATURATION_TAPS = {17: (0, -1), 19: (1, 1), 21: (0, 1), 23: (1, -1)}
+SATURATION_CASES = {
+    "saturation_high_a": ("A", 1),
+    "saturation_high_b": ("B", 1),
+    "saturation_low": ("AB", -1),
+}
+
+
+def case_saturation(directory, name):
     rng = np.random.default_rng(104)
     symbols = 11720
+    chains, sign = SATURATION_CASES[name]
     # One eighth of a turn per sample makes every symbol start at phase 0.
     config = Config(start_freq=1 << 17)
     paths = [(11.2, 40.0, 0.3), (16.5, 260.0, 0.5), (24.0, 30.0, 0.8), (37.4, 20.0, 0.1)]
     block = synthesize(rng, TAPS, paths, pdoa=0.25, carrier=per_sample(config.start_freq),
                        noise=3.0)
 
-    # Put taps 16 and 17 on the corners of the 8-bit range in one chain at a time. At one
-    # eighth of a turn tap 17 adds about -720 to a component every symbol, and tap 16 holds
-    # the tracker's peak.
-    corners = {"A": [(-128, -128, 100, -100), (-128, -128, 100, -100)],
-               "B": [(-100, -100, 127, -128), (-100, -100, 127, -128)]}
-    preambles = []
-    notes = []
-    for chain, (tap_16, tap_17) in corners.items():
-        designed = block.copy()
-        designed[16] = tap_16
-        designed[17] = tap_17
-        preambles.append(Samples(designed, symbols * TAPS))
-        notes.append(f"{len(notes)}: {describe(paths, 0.25, config.start_freq, 3.0)}; taps 16 and 17 "
-                     f"forced to {tap_16}; one symbol repeated, chain {chain} saturates alone")
-    _, results = write_case(directory, "saturation", config, preambles, notes)
+    # Drive the listed chains to the limit of one sign, in I and Q, and hold every other designed
+    # component below it. Tap 16 sits at phase 0 and keeps the tracker's peak at 1022.
+    block[16] = (-128, -128, -128, -128)
+    for tap, (_, side) in SATURATION_TAPS.items():
+        for chain, first in (("A", 0), ("B", 2)):
+            block[tap, first:first + 2] = -128 if chain in chains and side == sign else -100
+    limit = "positive" if sign > 0 else "negative"
+    notes = [f"0: {describe(paths, 0.25, config.start_freq, 3.0)}; tap 16 forced to -128, taps "
+             f"{', '.join(str(tap) for tap in SATURATION_TAPS)} to -128 or -100; one symbol repeated, "
+             f"I and Q of {'chains' if len(chains) > 1 else 'chain'} {' and '.join(chains)} reach the "
+             f"{limit} limit"]
+    core, results = write_case(directory, name, config, [Samples(block, symbols * TAPS)], notes)
 
-    # check that each chain saturates alone
-    for preamble, (chain, result) in zip(preambles, zip(corners, results)):
-        require(result.saturated, f"no saturation in the chain {chain} preamble")
-        require(not result.slips, "saturation case must not slip")
-        core = Core(config)
-        core.run(preamble)
-        for first, label in ((0, "A"), (2, "B")):
-            clipped = np.isin(core.cir[first:first + 2], (SUM_MAX, SUM_MIN))
-            require(np.any(clipped) == (label == chain),
-                    f"chain {label} {'must' if label == chain else 'must not'} saturate "
-                    f"in the chain {chain} preamble")
-            if label == chain:
-                print(f"  chain {label} saturated taps: {sorted(set(np.nonzero(clipped)[1].tolist()))}")
+    # check that exactly the planned components reach their limits
+    result = results[0]
+    require(result.saturated, f"{name}: no saturation flag")
+    require(not result.slips, f"{name}: the saturation case must not slip")
+    for row, (chain, component) in enumerate((("A", 0), ("A", 1), ("B", 0), ("B", 1))):
+        label = f"chain {chain} {'IQ'[component]}"
+        for bound, bound_sign in ((SUM_MAX, 1), (SUM_MIN, -1)):
+            taps = np.nonzero(core.cir[row] == bound)[0].tolist()
+            wanted = [tap for tap, (part, side) in SATURATION_TAPS.items()
+                      if part == component and side == bound_sign and chain in chains and side == sign]
+            require(taps == wanted, f"{name}: {label} at {bound} on taps {taps}, {wanted} planned")
+            if taps:
+                print(f"  {label} held at {bound} on taps {taps}")
 
 
 def case_short(directory):
@@ -804,7 +812,9 @@ CASES = {
     "workload": case_workload,
     "start_freq": case_start_freq,
     "drift": case_drift,
-    "saturation": case_saturation,
+    "saturation_high_a": lambda directory: case_saturation(directory, "saturation_high_a"),
+    "saturation_high_b": lambda directory: case_saturation(directory, "saturation_high_b"),
+    "saturation_low": lambda directory: case_saturation(directory, "saturation_low"),
     "short": case_short,
     "edges": case_edges,
     "edges_wrap": case_edges_wrap,

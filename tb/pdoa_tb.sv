@@ -1327,6 +1327,12 @@ module pdoa_tb;
       run_next_case("loop_round");
     endtask
 
+    static task run_saturation();
+      run_single_case("saturation_high_a");
+      run_next_case("saturation_high_b");
+      run_next_case("saturation_low");
+    endtask
+
     static task run_edges();
       string names [4];
       names = '{"edges", "edges_wrap", "edges_n0", "edges_n8"};
@@ -2397,7 +2403,7 @@ module pdoa_tb;
       "workload": runs::run_workload();
       "start_freq": runs::run_single_case("start_freq");
       "drift": runs::run_drift();
-      "saturation": runs::run_single_case("saturation");
+      "saturation": runs::run_saturation();
       "edges": runs::run_edges();
       "directed": runs::run_directed();
       "short": runs::run_short();

@@ -64,7 +64,7 @@ bench: $(BENCH_DIR)/pdoa_tb
 
 # Saturation run, outside the sign-off runs because of its length
 test-long: $(BENCH_DIR)/pdoa_tb
-	@echo "test-long: saturation run, about 24 million core cycles, log in $(BENCH_DIR)/saturation.log"
+	@echo "test-long: saturation run, about 36 million core cycles, log in $(BENCH_DIR)/saturation.log"
 	@stdbuf -oL $(call SIM_BENCH_RUN,$(BENCH_DIR),pdoa_tb,+test=saturation +period_ns=1) 2>&1 | tee $(BENCH_DIR)/saturation.log
 	@if [ "$$(grep -v '^- ' $(BENCH_DIR)/saturation.log | tail -1)" = "BENCH PASS" ]; then echo "test-long: PASS"; \
 	  else echo "test-long: FAIL"; exit 1; fi

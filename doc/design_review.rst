@@ -135,8 +135,9 @@ runs are named as in the testbench description (``+test=NAME``).
      - None in the design, because the widths are fixed by the
        requirements. The saturation run is kept out of the sign-off runs
        and run by ``make test-long``.
-     - ``saturation`` (two preambles of 11,720 symbols, chain A saturating
-       alone, then chain B alone), run by ``make test-long``
+     - ``saturation`` (three preambles of 11,720 symbols, with chain A and
+       then chain B alone at the positive limit and both chains at the
+       negative limit), run by ``make test-long``
    * - 15. A decision adds its error to the frequency word in force during
        its own symbol, so decisions after even and odd symbols build on
        separate words, and the loop gain grows with the accumulated sum.

@@ -38,10 +38,27 @@ run  change                          stage reached   setup SS  TNS        hold F
 9    leakage ECO on run 8            sign-off        +20.1     0          +15.0 func,     0         0      5,273.3 um2, 51.7%
                                                                           +5.2 shift
                                                                           (sign-off)
+10   supply bumps on each rail's     power and IR    n/a       n/a        n/a             n/a       n/a    same layout as 8
+     own strap crossings, on the     only                                                                  (VSS 2.94% to
+     layout of run 8 rebuilt at                                                                            1.38%)
+     35b34ff
+11   whole sign-off of 7350853       sign-off        +32.5     0          +14.0 func,     0         0      5,273.3 um2, 51.7%
+     with the new limits, writing                                         +5.3 shift
+     the record                                                           (sign-off)
+12   leakage ECO on run 11           sign-off        +20.1     0          +15.0 func,     0         0      5,273.3 um2, 51.7%
+                                                                          +5.2 shift
+                                                                          (sign-off)
+13   release 1.0, e0f4976, with      sign-off        +32.5     0          +14.0 func,     0         0      5,273.3 um2, 51.7%
+     ``--release``                                                        +5.3 shift
+                                                                          (sign-off)
+14   leakage ECO on run 13, and      sign-off        +20.1     0          +15.0 func,     0         0      5,273.3 um2, 51.7%
+     the hand-off                                                         +5.2 shift
+                                                                          (sign-off)
 ===  ==============================  ==============  ========  =========  ==============  ========  =====  ==================
 
 The records of the decisive runs are ``bank_pin_access.rst`` (runs 1 to
 4), ``utilization.rst`` (runs 2 and 3), ``clock_tree.rst`` and
 ``signoff_first.rst`` (runs 4 and 5), ``signoff_record.rst`` (run 5
-rebuilt from an empty build folder), ``leakage_eco.rst`` (run 6) and
-``tracker_rework.rst`` (runs 7 to 9).
+rebuilt from an empty build folder), ``leakage_eco.rst`` (run 6),
+``tracker_rework.rst`` (runs 7 to 9), ``ir_feed_points.rst`` (run 10) and
+``release_1_0.rst`` (runs 11 to 14).

@@ -400,10 +400,12 @@ The requirements estimate about 50,000 placed cells. The first full
 synthesis gave about 2,900 cells a search lane and 32,578 placed cells at
 L = 4, the largest lane count they accept (``runs/lanes.rst``). The planned
 size is therefore corrected to about 35,000 placed cells, and the limits
-bound the placed cells at twice that, 70,000. The routed design of run 8 in
-``runs/table.rst`` has 33,940 cells and 3,071 taps. The shortfall against
-the estimate of 50,000 stays an open item, because no logic is added to
-reach a size.
+bound the placed cells at twice that, 70,000. The routed design of
+release 1.0 (``runs/release_1_0.rst``) has 33,940 cells and 3,071 taps.
+The sign-off command reads the bound as the planned count and allows 1.5
+times it in synthesis, and the 30,111 synthesized cells meet either
+reading. The shortfall against the estimate of 50,000 stays an open item,
+because no logic is added to reach a size.
 
 Outline
 ~~~~~~~
@@ -460,14 +462,14 @@ scan shift, where one tester clock drives both.
 ==========  ===============  ==========
 corner      insertion (ps)   skew (ps)
 ==========  ===============  ==========
-SS          218.9            23.7
-TT          163.4            17.3
-FF          132.8            13.6
+SS          224.6            30.0
+TT          167.9            20.6
+FF          136.7            16.2
 ==========  ===============  ==========
 
-These figures are from ``make clock-tree`` on the routed design of commit
-0bccece, over every register and SRAM clock pin of ``core_clk``. The
-limits are 350 ps and 80 ps.
+These figures are from ``make clock-tree`` in the release 1.0 run
+(``runs/release_1_0.rst``), over every register and SRAM clock pin of
+``core_clk``. The limits are 350 ps and 80 ps.
 
 Power grid
 ~~~~~~~~~~

@@ -14,7 +14,8 @@ Views
 checkout. They are taken from the layout after the leakage recovery ECO,
 which is the database at the final Vt mix. None of them is committed, and
 ``build/pdoa/eco/manifest.txt`` lists each file with its size and SHA-256
-sum.
+sum. The views of release 1.0 (commit e0f4976) are listed with their sums
+in ``runs/release_1_0.rst``.
 
 ==================  ========================================  ===========================
 view                file (in ``build/pdoa/eco/``)             use
@@ -43,8 +44,8 @@ scan chains         ``pdoa_scan_chains.txt``                  chip-level test pa
 
 The logical netlist leaves out taps, fill and decaps and has no supply
 pins, so use it for simulation only. ``make handoff`` compares the physical
-netlist master by master with the layout (90,602 instances, of which 56,654
-are taps, fill and decaps) before it completes.
+netlist master by master with the layout before it completes (90,602
+instances, of which 56,654 are taps, fill and decaps, in release 1.0).
 
 Timing views
 ~~~~~~~~~~~~
@@ -70,8 +71,9 @@ the banks, are estimates.
 
 The block's own clock trees are in the views. When you balance the chip's
 clock tree, take the insertion of the block from its clock pin to its
-registers as below (ECO layout, ``make clock-tree`` script, every register
-and SRAM clock pin, midway between early and late arrival):
+registers as below (ECO layout, measured by the clock-tree script in the
+release 1.0 run over every register and SRAM clock pin, midway between
+early and late arrival):
 
 =======  ======================  ======================  ===================
 corner   ``core_clk`` (ps)       ``fab_clk`` (ps)        ``core_clk`` SRAMs
@@ -201,7 +203,8 @@ shift  scan_clk  typical  153.9  141.3  166.6
 shift  scan_clk  fast     125.7  116.4  135.0
 =====  ========  =======  =====  =====  =====
 
-The figures belong to this layout and are rebuilt with it. They come from
+The figures belong to this layout and are rebuilt with it. Those above
+are the ones of release 1.0. They come from
 the flow's own extraction, which puts the arrivals within 2.3 ps of those
 that sign-off's extraction gives. ``make handoff``
 checks each file by timing the routed block with it in a fresh session and
@@ -223,8 +226,8 @@ the drop grows.
 Each SRAM counts 3.83 mW in that analysis: 2.825 mW from its Liberty view
 (1.345 pJ on each edge of its clock, signal pins and leakage) and 1.0 mW
 that the limits add to each instance. The specification takes 1.0 mW for
-an SRAM, so the block's figures (1.43% on VDD, 1.38% on VSS) are on the safe
-side. The SRAM's view is typical only, so both are estimates. Because drops
+an SRAM, so the block's figures in release 1.0 (1.43% on VDD, 1.38% on VSS) are
+on the safe side. The SRAM's view is typical only, so both are estimates. Because drops
 in the chip grid and in the block add, the chip grid must be designed for
 what is left of its own budget at the block's pins.
 

@@ -30,7 +30,7 @@ Sign-off summary
 
    SIGNOFF PASS pdoa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS pdoa-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   PASS  lock         2 of 2 items passed
+   PASS  lock         2 of 2 items passed         (pdoa-eco: 1 of 1, the locked file; no limits file has its name)
    PASS  goals        3 of 3 items passed         (pdoa-eco: 4 of 4, with leakage 1.0518 mW <= 1.0659)
            die_area_um2 : 22539 (at most 22540)
    PASS  drc          3 of 3 items passed

@@ -11,7 +11,19 @@ after the first full pass. Each was run on the design as it stood, through
 the reference model where the RTL followed the model bit for bit. Testbench
 runs are named as in the testbench description (``+test=NAME``). Rows 21
 and 22 come from the review of the compact derivative's plan (specification,
-Compact derivative), before any work on it.
+Compact derivative), before any work on it. Rows 23 to 27 come from the
+review of the late functional change (specification, Status ECO: clipping
+per chain), before any work on it. That plan first reported saturation per
+chain, and row 23 turned it into clipping per chain.
+
+A proposal for a faster speed grade, the same RTL closed at 1.2 GHz in
+release 1.0's outline, was reviewed the same way and withdrawn. The core
+clock is the sample clock: the 1,016-tap symbol is 1,017.6 ns of samples at
+998.4 MS/s, and the block takes one sample per chain every cycle, so a
+faster clock either moves the path by about 205 taps a symbol or ends the
+preamble at the first cycle without a sample. A speed grade needs a gapped
+pipeline and a new rule for the end of a preamble, which is a change of
+the RTL and the specification. No work or test follows from it.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +242,53 @@ Compact derivative), before any work on it.
      - sign-off of ``pdoa-compact-eco`` with its [frozen] check and leakage
        goal (runs 17 and 21 in ``runs/table.rst``); ``make eco
        CONFIG=pdoa-compact`` (leakage before and after)
+   * - 23. A saturation flag per chain could never be set in a real
+       preamble: a tap sums at most 4,096 x 723 = 2,961,408, 35% of the
+       24-bit limit, so the firmware could not choose a gain however hard
+       a chain clipped.
+     - high
+     - The fields report clipping: an accepted sample of the chain with I
+       or Q at -128 or +127, cleared by the first sample of a preamble and
+       loaded into STATUS when a result is formed.
+     - ``clipping`` (each chain alone, both and neither, at -128 and +127,
+       on I and on Q, in the first and the last sample)
+   * - 24. The frozen testbench expects STATUS [31:29] to read 0 in every
+       check, and its saturation run drives the positive limit, so it
+       fails on the changed RTL, and no sign-off run would set the new
+       bits, so a mutant swapping the chains would survive.
+     - high
+     - The ECO's testbench is a patched copy of the frozen one, which
+       expects the flags in every STATUS check, with a new run of short
+       clipping preambles inside the sign-off time budget, listed in the
+       ECO's own design description.
+     - sign-off of ``pdoa-status-eco`` (bench, coverage and mutants on the
+       patched copies); ``clipping`` seen failing on thirteen faulty RTL
+       copies, chains swapped among them
+   * - 25. Most registers near the control unit sit behind clock gates that
+       are closed at the edge that forms a result, so a new flop on such a
+       leaf would keep 00.
+     - medium
+     - Every new flop is clocked from an ungated leaf of the core tree,
+       chosen by tracing the leaf back to ``core_clk`` through buffers and
+       inverters only.
+     - ``clipping`` in the sign-off's netlist simulation of the ECO's
+       netlist; the proof of that netlist against the patched RTL
+   * - 26. If synthesis had merged the equal upper answer bits
+       (``host_rdata[31:29]`` and the fabric-side answer registers behind
+       it), bits 29 and 30 would need split flops in two clock domains,
+       and a copy of register cones alone would miss the output cone of
+       ``ahb_hrdata``.
+     - medium
+     - The answer registers are listed from the released netlist before
+       the patch: each of the three keeps its own flop for bits 29, 30 and
+       31, so nothing is split. The patch compares every register input
+       and every output port, so a changed output cone would be copied.
+     - the patch step's list of answer flops and changed inputs
+       (``runs/status_eco.rst``); the proofs of the ECO's netlist; the scan
+       description check and the scan shift simulation on it
+   * - 27. The frozen check counts an added flop as a change of the clock
+       tree, and a removed gate as a change of placement.
+     - low
+     - Each added flop and each removed gate is listed under ``except``
+       with the reason.
+     - the [frozen] check of ``pdoa-status-eco``

@@ -103,7 +103,39 @@ cycles).
 STATUS fields: [2:0] core state (0 IDLE, 1 ACCUMULATE, 2 DRAIN, 3 SEARCH,
 4 REFETCH, 5 PHASE, 6 RESULT); [3] ready; [4] shadows loaded; [5] overrun
 (count not zero); [15:8] overrun count; [25:16] peak tap of the last
-search; [28:26] sequence number of the last result.
+search; [28:26] sequence number of the last result. [31:29] read 0.
+
+Clipping flags (status ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The status ECO, the late change made on release 1.0's layout and signed
+off as ``pdoa-status-eco``, adds two read-only STATUS fields. Release 1.0
+and the compact derivative do not have them and read 0 in [31:29].
+
+=====  ================  ===================================================
+bit    field             meaning
+=====  ================  ===================================================
+29     chain A clipped   an accepted sample of chain A in the preamble of
+                         the last result had I or Q at -128 or +127
+30     chain B clipped   the same for chain B
+31     (none)            reads 0
+=====  ================  ===================================================
+
+An accepted sample is one that the core takes into the preamble: the
+sample at the rise of ``rx_valid`` that starts it, and every sample
+after it while ``rx_valid`` stays high. Each chain's I and Q are checked
+separately, so a sample with only one clipped component sets its chain's
+flag. Samples offered while the core is not ready are not accepted and
+never set a flag.
+
+Both fields are 0 after a core reset. They change only when a result is
+formed, at the same edge as the sequence number in [28:26], so a full
+and a short result both load them. A preamble that is dropped (overrun)
+or aborted by clearing the enable forms no result and leaves both fields
+as they were. A core reset clears them, and a fabric reset alone does not
+change them.
+The result word, every other register and every port are the same as in
+release 1.0.
 
 CIR address bits: [13] chain (0 A, 1 B), [12:3] tap, [2] component (0 I,
 1 Q). The read returns the 24-bit component sign-extended to 32 bits. A

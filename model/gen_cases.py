@@ -184,7 +184,7 @@ def write_file(directory, filename, text, note):
     print(f"  wrote {filename} ({note}, {os.path.getsize(path)} bytes)")
 
 
-def write_case(directory, name, config, preambles, notes=(), registers=None, trace=False):
+def write_case(directory, name, config, preambles, notes=(), registers=None, trace=False, clip=False):
     print(f"case {name}", flush=True)
     core = Core(config)
     results = [core.run(preamble) for preamble in preambles]
@@ -208,6 +208,9 @@ def write_case(directory, name, config, preambles, notes=(), registers=None, tra
     write_file(directory, f"{name}.peak.hex", hex_lines(peaks, 3), f"{len(peaks)} peak taps")
     cir = core.cir_words()
     write_file(directory, f"{name}.cir.hex", hex_lines(cir, 12), f"{len(cir)} CIR words")
+    if clip:
+        write_file(directory, f"{name}.clip.hex", hex_lines([r.status_clip for r in results], 1),
+                   f"{len(results)} clip flag pairs, chain B in bit 1")
 
     # write summary
     lines = summary_lines(name, config, results)
@@ -808,6 +811,44 @@ def case_loop_pull(directory):
                 f"preamble {p}: the word must settle within {band:.2f} of {sign * carrier:.2f}")
 
 
+# Samples at the rails: (preamble, sample, chain, component, value), chain 0 A, component 0 I
+CLIP_RAILS = (
+    (1, TAPS - 1, 1, 1, 127),
+    (2, 0, 0, 0, -128),
+    (3, 300, 0, 1, 127),
+    (3, 700, 1, 0, -128),
+    (4, 250, 1, 0, 127),
+)
+
+
+def case_clip_full(directory):
+    rng = np.random.default_rng(121)
+    config = Config()
+    preambles = []
+    notes = []
+    for p, count in enumerate((TAPS, TAPS, TAPS, TAPS, 500)):
+        paths = random_paths(rng, rng.integers(40, 900), rng.uniform(50.0, 70.0))
+        pdoa = rng.uniform(-0.5, 0.5)
+        carrier = rng.uniform(-20.0, 20.0)
+        block = synthesize(rng, count, paths, pdoa=pdoa, carrier=per_sample(carrier), noise=3.0)
+        block = np.clip(block, -127, 126)
+        rails = [rail for rail in CLIP_RAILS if rail[0] == p]
+        for _, sample, chain, component, value in rails:
+            block[sample, 2 * chain + component] = value
+        preambles.append(Samples(block))
+        placed = ", ".join(f"chain {'AB'[chain]} {'IQ'[component]} at {value} in sample {sample}"
+                           for _, sample, chain, component, value in rails)
+        notes.append(f"{p}: {describe(paths, pdoa, carrier, 3.0)}; {placed if placed else 'no sample at a rail'}")
+    _, results = write_case(directory, "clip_full", config, preambles, notes, clip=True)
+    for p, result in enumerate(results):
+        planned = 0
+        for rail in CLIP_RAILS:
+            if rail[0] == p:
+                planned |= 1 << rail[2]
+        require(result.status_clip == planned, f"preamble {p} clips {result.status_clip:02b}, {planned:02b} planned")
+        print(f"  preamble {p}: clip flags {result.status_clip:02b} (chain B, chain A)")
+
+
 CASES = {
     "workload": case_workload,
     "start_freq": case_start_freq,
@@ -829,6 +870,7 @@ CASES = {
     "loop_round": case_loop_round,
     "reference": case_reference,
     "loop_pull": case_loop_pull,
+    "clip_full": case_clip_full,
 }
 
 

@@ -180,6 +180,12 @@ class Samples:
         index = (start + np.arange(length)) % len(self.block)
         return self.block[index]
 
+    def clipped(self):
+        """Chain A and chain B clipped: a sample sent with I or Q at -128 or +127."""
+        sent = self.block[:min(self.count, len(self.block))]
+        rail = (sent == -128) | (sent == 127)
+        return bool(rail[:, :2].any()), bool(rail[:, 2:].any())
+
 
 @dataclass
 class Result:
@@ -199,6 +205,8 @@ class Result:
     pdoa: int = 0
     angle: int = 0
     symbols: list = field(default_factory=list)
+    clipped_a: bool = False
+    clipped_b: bool = False
 
     @property
     def word(self):
@@ -207,6 +215,11 @@ class Result:
         value |= int(self.short) << 58 | int(self.no_edge) << 59
         value |= int(self.saturated) << 60 | (self.sequence & 7) << 61
         return value
+
+    @property
+    def status_clip(self):
+        """STATUS bits 30:29 once this result is formed (bit 1 chain B, bit 0 chain A)."""
+        return int(self.clipped_a) | int(self.clipped_b) << 1
 
     @property
     def slips(self):
@@ -223,6 +236,7 @@ class Core:
 
     def run(self, samples):
         result = Result(sequence=self.sequence, samples=samples.count)
+        result.clipped_a, result.clipped_b = samples.clipped()
         self.sequence += 1
         self.accumulate(samples, result)
         if samples.count < TAPS:
@@ -461,6 +475,9 @@ def check_case(directory, name):
         failures.append("peak taps")
     if core.cir_words() != expected_cir:
         failures.append("CIR")
+    if os.path.exists(prefix + ".clip.hex"):
+        if [result.status_clip for result in results] != read_hex(prefix + ".clip.hex"):
+            failures.append("clip flags")
     return results, failures
 
 

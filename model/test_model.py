@@ -436,8 +436,39 @@ def test_search():
     check(result.lead_tap == 969, f"lead at j_peak - 63 is {result.lead_tap}")
 
 
+def test_clip_flags():
+    # one component at a rail sets its own chain alone
+    for column in range(4):
+        for rail in (-128, 127):
+            block = np.full((40, 4), 5, dtype=np.int64)
+            block[17, column] = rail
+            result = Core(Config()).run(Samples(block))
+            wanted = 1 << (column // 2)
+            check(result.status_clip == wanted, f"rail {rail} in column {column}: flags {result.status_clip:02b}")
+
+    # one step inside the rails clips nothing
+    block = np.array([(-127, 126, 126, -127)] * 30, dtype=np.int64)
+    check(Core(Config()).run(Samples(block)).status_clip == 0, "values -127 and +126 clip")
+
+    # the first and the last sample sent count, a stored sample past the count does not
+    block = np.zeros((TAPS, 4), dtype=np.int64)
+    block[0, 0] = -128
+    block[TAPS - 1, 3] = 127
+    check(Core(Config()).run(Samples(block)).status_clip == 3, "first and last samples")
+    check(Core(Config()).run(Samples(block[:TAPS - 1])).status_clip == 1, "last sample dropped")
+    short = block.copy()
+    short[0, 0] = 0
+    check(Core(Config()).run(Samples(short[:500])).status_clip == 0, "short preamble off the rails")
+
+    # a repeated block clips on every pass, and the result word keeps its format
+    result = Core(Config()).run(Samples(block, 3 * TAPS))
+    check(result.clipped_a and result.clipped_b, "repeated block")
+    check(result.word >> 61 == 0 and not result.saturated, "result word with clipping")
+
+
 TESTS = [test_sine_table, test_derotation, test_angle_map, test_registers, test_cordic, test_search,
-         test_slip, test_against_scalar_reference, test_loop_convergence, test_saturation]
+         test_slip, test_against_scalar_reference, test_loop_convergence, test_saturation,
+         test_clip_flags]
 
 
 def main():

@@ -52,7 +52,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tb/tb.mk
 
-.PHONY: all synth floorplan place cts route final sources unit-areas congestion-map signoff-config handoff handoff-sdc clock-tree signoff routed-picture early equiv check-constraints check-floorplan vt-mix picture ci ci-derivative test clean FORCE
+.PHONY: all synth floorplan place cts route final sources unit-areas congestion-map signoff-config handoff handoff-sdc clock-tree signoff signoff-status routed-picture early equiv check-constraints check-floorplan vt-mix picture ci ci-derivative ci-status test clean FORCE
 all: place
 
 # Synthesis
@@ -228,16 +228,23 @@ clock-tree: $(FINAL_DEF)
 	  grep "^clock-tree:" $(FINAL_DIR)/clock_tree_$$corner.log; \
 	done; exit $$failed
 
-# Sign-off from a clean checkout: synthesis, then each configuration side
-# by side, each with the whole flow, the command and the project's own
-# checks of its layouts; the checks of the RTL run with release 1.0's
+# Sign-off from a clean checkout: synthesis and release 1.0's layout up to
+# its leakage ECO, then each configuration and the status ECO side by
+# side, each with the whole flow, the command and the project's own checks
+# of its layouts; the checks of the RTL run with release 1.0's
 signoff:
 	@$(MAKE) --no-print-directory synth
-	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse $(addprefix signoff-,$(CONFIGS)) THREADS=$(THREADS); \
+	@$(MAKE) --no-print-directory final eco $(ECO_DIR)/$(BLOCK)_scan_chains.txt CONFIG=$(BLOCK) THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse $(addprefix signoff-,$(CONFIGS)) signoff-status THREADS=$(THREADS); \
 	  status=$$?; echo "signoff: every configuration finished with status $$status"; exit $$status
 
 $(addprefix signoff-,$(CONFIGS)): signoff-%:
 	@$(MAKE) --no-print-directory signoff-config CONFIG=$* THREADS=$(THREADS)
+
+# The status ECO starts from release 1.0's leakage ECO, which the step
+# before builds, so it runs beside the configurations
+signoff-status:
+	@$(MAKE) --no-print-directory status-signoff CONFIG=$(BLOCK) THREADS=$(THREADS)
 
 RTL_CHECKS := $(if $(filter $(BLOCK),$(CONFIG)),xcheck latency test-long)
 
@@ -378,6 +385,7 @@ $(HANDOFF_VT): $(LEAKAGE_REPORT)
 
 handoff:
 	@for config in $(CONFIGS); do $(MAKE) --no-print-directory handoff-config CONFIG=$$config || exit 1; done
+	@$(MAKE) --no-print-directory handoff-status CONFIG=$(BLOCK)
 
 handoff-config: $(HANDOFF_FILES) $(HANDOFF_SDC_CHECKS) check-lvs-netlist scan-sim-handoff
 	@cd $(HANDOFF_DIR) && for file in $(notdir $(HANDOFF_FILES)); do \
@@ -402,6 +410,190 @@ eco-signoff:
 	  $(MAKE) --no-print-directory scan-sim SCAN_DESCRIPTION=$(ECO_DIR)/$(BLOCK)_scan_chains.txt || status=1; \
 	  signoff run $(ECO_SIGNOFF) -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	  echo "eco-signoff: own checks and sign-off command finished with status $$status"; exit $$status
+
+# Status ECO
+# A late functional change on release 1.0's hand-off: two clipping flags
+# in STATUS. Its RTL and testbench are patched copies of the frozen ones,
+# which stay as they are, and its layout is a step on the leakage ECO's
+# routed database. Only release 1.0's configuration has it.
+STATUS_DIR := build/$(BLOCK)/status
+STATUS_DESIGN := eco/pdoa-status.json
+STATUS_RTL_PATCH := eco/status_rtl.patch
+STATUS_TB_PATCH := eco/status_tb.patch
+FROZEN_RTL_FILES := $(RTL_FILES)
+STATUS_RTL_FILES := $(patsubst rtl/%,$(STATUS_DIR)/rtl/%,$(FROZEN_RTL_FILES))
+STATUS_TB := $(STATUS_DIR)/tb/pdoa_tb.sv
+STATUS_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(STATUS_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
+STATUS_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(STATUS_DESIGN)"))["bench"]["plusargs"]))' 2>/dev/null)
+STATUS_SYNTH_DIR := $(STATUS_DIR)/synth
+STATUS_NETLIST := $(STATUS_SYNTH_DIR)/$(BLOCK).v
+STATUS_BENCH_DIR := $(STATUS_DIR)/bench
+
+.PHONY: status-sources status-bench status-synth
+
+# Patch copies of the RTL and of the testbench
+$(STATUS_DIR)/sources.sha: FORCE
+	@scripts/stamp.sh $@ $(FROZEN_RTL_FILES) tb/pdoa_tb.sv $(STATUS_RTL_PATCH) $(STATUS_TB_PATCH)
+
+$(STATUS_DIR)/patched: $(STATUS_DIR)/sources.sha
+	@rm -rf $(STATUS_DIR)/rtl $(STATUS_DIR)/tb
+	@mkdir -p $(STATUS_DIR)/rtl $(STATUS_DIR)/tb
+	@cp $(FROZEN_RTL_FILES) $(STATUS_DIR)/rtl/
+	@cp tb/pdoa_tb.sv $(STATUS_DIR)/tb/
+	@patch -s -p1 -d $(STATUS_DIR) --no-backup-if-mismatch < $(STATUS_RTL_PATCH)
+	@if [ -s $(STATUS_TB_PATCH) ]; then patch -s -p1 -d $(STATUS_DIR) --no-backup-if-mismatch < $(STATUS_TB_PATCH); fi
+	@touch $@
+	@echo "status: patched copies of the RTL and testbench in $(STATUS_DIR)"
+
+$(STATUS_RTL_FILES) $(STATUS_TB): $(STATUS_DIR)/patched
+
+status-sources: $(STATUS_DIR)/patched
+
+# Build the patched testbench and run its sign-off runs one by one
+$(STATUS_BENCH_DIR)/pdoa_tb: $(STATUS_DIR)/patched $(STATUS_BENCH_FILES) $(wildcard eco/tb/*) $(VERIF_MODELS) $(STATUS_DESIGN)
+	@mkdir -p $(STATUS_BENCH_DIR)
+	@printf '%s\n' $(STATUS_RTL_FILES) $(VERIF_MODELS) $(STATUS_BENCH_FILES) > $(STATUS_BENCH_DIR)/files.f
+	@echo "status-bench: building pdoa_tb from the patched copies"
+	@$(call SIM_BENCH_BUILD,pdoa_tb,$(STATUS_BENCH_DIR)/files.f,$(STATUS_BENCH_DIR)) > $(STATUS_BENCH_DIR)/build.log 2>&1 || \
+	  { tail -20 $(STATUS_BENCH_DIR)/build.log; exit 1; }
+
+status-bench: $(STATUS_BENCH_DIR)/pdoa_tb
+	@for run in $(STATUS_BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  name=$$(echo $$run | tr -d '+' | tr ' ' '_'); \
+	  start=$$(date +%s%N); \
+	  $(call SIM_BENCH_RUN,$(STATUS_BENCH_DIR),pdoa_tb,$$args +period_ns=1) > $(STATUS_BENCH_DIR)/$$name.log 2>&1; \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN { printf "%.1f", (end - start) / 1e9 }'); \
+	  if [ "$$(grep -v '^- ' $(STATUS_BENCH_DIR)/$$name.log | tail -1)" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  printf 'status-bench: %-20s %6s s  %s\n' $$name $$seconds $$verdict; \
+	  [ $$verdict = PASS ] || { tail -5 $(STATUS_BENCH_DIR)/$$name.log; exit 1; }; \
+	done
+	@echo "status-bench: PASS"
+
+# Synthesize the patched RTL with release 1.0's script and settings
+$(STATUS_SYNTH_DIR)/inputs.sha: $(STATUS_DIR)/patched FORCE
+	@scripts/stamp.sh $@ $(STATUS_RTL_FILES) $(SDC_FUNC) $(BASE_SETUP) $(SYNTH_SCRIPT) tools/tools.mk "$(TOOL_VERSIONS)" "threads $(FLOW_THREADS)"
+
+$(STATUS_NETLIST): RTL_FILES := $(STATUS_RTL_FILES)
+$(STATUS_NETLIST): SYNTH_DIR := $(STATUS_SYNTH_DIR)
+$(STATUS_NETLIST): $(STATUS_SYNTH_DIR)/inputs.sha
+	@echo "synth: patched RTL of the status ECO"
+	@start=$$(date +%s); \
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(SYNTH_DIR)/synth.log | sed 's/^/synth: /'; \
+	echo "synth: done in $$(( $$(date +%s) - start )) s"
+
+status-synth: $(STATUS_NETLIST)
+
+# Patch of the layout
+# The cones of the registers whose function changed are found by
+# simulating both synthesized netlists, and copied into the leakage ECO's
+# routed database.
+STATUS_DEF := $(STATUS_DIR)/$(BLOCK).def
+STATUS_GDS := $(STATUS_DIR)/$(BLOCK).gds
+STATUS_LIBERTY := $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,R L SL,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+STATUS_ANSWERS := u_control.host_rdata u_handshake.response_held u_ahb.answer
+
+.PHONY: status-eco status-signoff
+
+$(STATUS_DIR)/6_3_status.sha: $(ECO_DIR)/6_2_eco.odb $(ECO_DEF) $(STATUS_NETLIST) $(NETLIST) $(ECO_DIR)/$(BLOCK)_scan_chains.txt FORCE
+	@scripts/stamp.sh $@ $(ECO_DIR)/6_2_eco.odb $(ECO_DIR)/$(BLOCK).v $(STATUS_NETLIST) $(NETLIST) scripts/eco_cones.py \
+	  $(ECO_DIR)/$(BLOCK)_scan_chains.txt $(FLOW_LIB) \
+	  $(BASE_SETUP) flow/$(BLOCK)/status.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk "$(TOOL_VERSIONS)" "threads $(FLOW_THREADS)"
+
+$(STATUS_DIR)/6_3_status.odb: $(STATUS_DIR)/6_3_status.sha
+	@echo "flow: 6_3_status from $(ECO_DIR)/6_2_eco.odb"
+	@FLOW_STEP=6_3_status FLOW_SCRIPT=flow/$(BLOCK)/status.tcl FLOW_PART=patch FLOW_INPUT=$(ECO_DIR)/6_2_eco.odb \
+	  FLOW_DIR=$(STATUS_DIR) FLOW_CHECK=2 FLOW_SETUP=$(BASE_SETUP) FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) \
+	  STATUS_RELEASED=$(NETLIST) STATUS_NETLIST=$(STATUS_NETLIST) STATUS_LAYOUT=$(ECO_DIR)/$(BLOCK).v \
+	  STATUS_LIBERTY="$(STATUS_LIBERTY)" STATUS_ANSWERS="$(STATUS_ANSWERS)" STATUS_CHAINS=$(ECO_DIR)/$(BLOCK)_scan_chains.txt \
+	  $(PNR_RUN) > $(STATUS_DIR)/6_3_status.log 2>&1 || { tail -30 $(STATUS_DIR)/6_3_status.log; exit 1; }
+	@grep -E "^(flow|route|check): " $(STATUS_DIR)/6_3_status.log
+
+$(STATUS_DEF): $(STATUS_DIR)/6_3_status.odb
+	@cp $(STATUS_DIR)/6_3_status.def $@
+	@echo "status: layout, netlist and parasitics in $(STATUS_DIR)"
+
+$(STATUS_GDS): $(STATUS_DEF) scripts/gds_merge.py
+	@echo "status: streaming $(STATUS_DEF) to $@"
+	@python3 scripts/gds_merge.py --def $(STATUS_DEF) --top $(BLOCK) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LAYOUT_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram_.*' --out $@ > $(STATUS_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(STATUS_DIR)/gds.log; exit 1; }
+	@grep -E "^gds: (wrote|FAIL)" $(STATUS_DIR)/gds.log
+
+# Standard-cell leakage at TT before and after the patch
+STATUS_LEAKAGE := $(STATUS_DIR)/leakage.rpt
+
+$(STATUS_LEAKAGE): $(ECO_DEF) $(STATUS_DEF) scripts/leakage.tcl
+	@echo "status: leakage of $(ECO_DEF) and $(STATUS_DEF) at TT"
+	@FLOW_SETUP=$(FLOW_SETUP) LEAKAGE_SDC=$(SDC_FUNC) LEAKAGE_DIR=$(STATUS_DIR) \
+	  LEAKAGE_LAYOUTS="released $(ECO_DEF) status $(STATUS_DEF)" LEAKAGE_SLVT_MAX=$(SLVT_MAX_PCT) LEAKAGE_RVT_MIN=$(RVT_MIN_PCT) \
+	  $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/leakage.tcl > $(STATUS_DIR)/leakage.log 2>&1; \
+	  status=$$?; grep "^leakage:" $(STATUS_DIR)/leakage.log > $@; cat $@; \
+	  if [ $$status != 0 ] || ! grep -q "^leakage: PASS" $@; then tail -5 $(STATUS_DIR)/leakage.log; rm -f $@; exit 1; fi
+
+status-eco: $(STATUS_GDS) $(STATUS_LEAKAGE)
+
+# Hand-off of the status ECO, beside release 1.0's
+STATUS_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(STATUS_DIR)/$(BLOCK)_$(corner).lib)
+STATUS_LVS := $(STATUS_DIR)/$(BLOCK)_lvs.v
+STATUS_VT := $(STATUS_DIR)/$(BLOCK)_vt_leakage.rpt
+STATUS_SCAN := $(STATUS_DIR)/$(BLOCK)_scan_chains.txt
+STATUS_SDCS := $(foreach case,$(HANDOFF_CASES),$(STATUS_DIR)/$(BLOCK)_$(case).sdc)
+STATUS_HANDOFF_FILES = $(STATUS_GDS) $(STATUS_DIR)/$(BLOCK).lef $(STATUS_VIEW_LIBS) $(STATUS_DIR)/$(BLOCK).v $(STATUS_LVS) \
+  $(STATUS_DIR)/$(BLOCK).spef $(STATUS_SDCS) $(STATUS_VT) $(STATUS_SCAN)
+
+.PHONY: handoff-status
+
+$(STATUS_DIR)/$(BLOCK)_%.lib: $(STATUS_DEF) $(VIEW_SDC) flow/$(BLOCK)/final.tcl scripts/liberty_conditions.py
+	@echo "status: timing view at the $* corner"
+	@FLOW_STEP=7_$*_view FLOW_SCRIPT=flow/$(BLOCK)/final.tcl FLOW_PART=model FLOW_CORNER=$* \
+	  FLOW_INPUT=$(STATUS_DIR)/6_3_status.odb FLOW_DIR=$(STATUS_DIR) FLOW_CHECK=0 FLOW_SETUP=$(FLOW_SETUP) \
+	  FLOW_SDC=$(VIEW_SDC) $(PNR_RUN) > $(STATUS_DIR)/7_$*_view.log 2>&1 || { tail -30 $(STATUS_DIR)/7_$*_view.log; exit 1; }
+	@rm -f $(STATUS_DIR)/7_$*_view.odb $(STATUS_DIR)/7_$*_view.def
+	@python3 scripts/liberty_conditions.py --view $@ --reference $(call corner_library,$*) || { rm -f $@; exit 1; }
+
+$(STATUS_LVS): $(STATUS_DEF) scripts/lvs_netlist.tcl
+	@echo "status: LVS netlist $@"
+	@NETLIST_DB=$(STATUS_DIR)/6_3_status.odb NETLIST_OUT=$@ \
+	  $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/lvs_netlist.tcl > $(STATUS_DIR)/lvs_netlist.log 2>&1 \
+	  || { tail -20 $(STATUS_DIR)/lvs_netlist.log; rm -f $@; exit 1; }
+
+$(STATUS_VT): $(STATUS_LEAKAGE)
+	@{ echo "pdoa status ECO Vt mix and standard-cell leakage, from $(STATUS_DIR)/6_3_status.odb (status ECO) and $(ECO_DIR)/6_2_eco.odb (release 1.0)"; \
+	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes'), written $$(date -u +%Y-%m-%dT%H:%MZ)"; \
+	  echo; sed 's/^leakage: //' $(STATUS_LEAKAGE); } > $@
+
+handoff-status: $(STATUS_HANDOFF_FILES)
+	@$(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(STATUS_DIR)
+	@python3 scripts/check_lvs_netlist.py --def $(STATUS_DEF) --netlist $(STATUS_LVS)
+	@$(MAKE) --no-print-directory scan-sim SCAN_DESCRIPTION=$(STATUS_SCAN) $(STATUS_VERIF)
+	@cd $(STATUS_DIR) && for file in $(notdir $(STATUS_HANDOFF_FILES)); do \
+	  printf '%s  %10d  %s\n' $$(sha256sum $$file | cut -c1-64) $$(stat -c %s $$file) $$file; done > manifest.txt
+	@cat $(STATUS_DIR)/manifest.txt
+
+# Sign-off of the status ECO: its layout on the leakage ECO's, the
+# project's own checks of the patched RTL and of the layout, and the
+# command on its own configuration. The checks simulate in a folder of
+# their own, so that they can run beside release 1.0's.
+STATUS_VERIF := VERIF_RTL="$(STATUS_RTL_FILES)" VERIF_DIR=$(STATUS_DIR)/verif
+
+status-signoff:
+	@$(MAKE) --no-print-directory status-eco THREADS=$(THREADS)
+	@status=0; \
+	  for corner in $(VIEW_CORNERS); do \
+	    FLOW_SETUP=$(FLOW_SETUP) CLOCK_CORNER=$$corner CLOCK_NAME=core_clk CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
+	      CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_DEF=$(STATUS_DEF) CLOCK_SDC=$(SDC_FUNC) CLOCK_SPEF=$(STATUS_DIR)/$(BLOCK).spef \
+	      $(CLOCK_RUN) > $(STATUS_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
+	    grep "^clock-tree:" $(STATUS_DIR)/clock_tree_$$corner.log; \
+	  done; \
+	  python3 scripts/vt_mix.py $(STATUS_NETLIST) $(STATUS_DEF) || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(STATUS_DEF) || status=1; \
+	  $(MAKE) --no-print-directory xcheck latency $(STATUS_VERIF) || status=1; \
+	  $(MAKE) --no-print-directory scan-sim SCAN_DESCRIPTION=$(STATUS_DIR)/$(BLOCK)_scan_chains.txt $(STATUS_VERIF) || status=1; \
+	  signoff run signoff/pdoa-status-eco.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	  echo "status-signoff: own checks and sign-off command finished with status $$status"; exit $$status
 
 # Checks of the placed design
 
@@ -482,6 +674,14 @@ ci: check-constraints check-floorplan vt-mix scan-sim early equiv
 # The derivative's checks of every landing, on its placed layout
 ci-derivative: check-constraints check-floorplan vt-mix unit-areas early
 
+# The status ECO's checks of every landing: the patched bench in the
+# sign-off command, and its early run on the patched layout
+ci-status: $(STATUS_DEF)
+	@echo "ci-status: sign-off checks of the patched sources (lock,design,bench)"
+	@signoff run signoff/pdoa-status-eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/pdoa-status-eco-sources
+	@echo "ci-status: signoff --early on $(STATUS_DEF)"
+	@signoff run signoff/pdoa-status-eco.toml --early $(STATUS_DEF) --out build/signoff/pdoa-status-eco-early
+
 clean:
 	rm -rf $(BUILD)
 
@@ -495,3 +695,4 @@ test:
 	@$(MAKE) --no-print-directory xcheck latency
 	@$(MAKE) --no-print-directory ci
 	@$(MAKE) --no-print-directory ci-derivative CONFIG=pdoa-compact
+	@$(MAKE) --no-print-directory ci-status

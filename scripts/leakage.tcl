@@ -72,18 +72,36 @@ foreach {label def} $::env(LEAKAGE_LAYOUTS) {
   }
   set standard [expr {$leakage(R) + $leakage(L) + $leakage(SL) + [leakage_sum $others $::env(LEAKAGE_DIR)/leakage_other.tmp]}]
   set sram [leakage_sum $srams $::env(LEAKAGE_DIR)/leakage_sram.tmp]
+
+  # Add up the cells that the first layout does not have
+  set names {}
+  set added {}
+  foreach cell [concat $cells(R) $cells(L) $cells(SL) $others] {
+    set name [get_full_name $cell]
+    dict set names $name 1
+    if {[info exists first_names] && ![dict exists $first_names $name]} {
+      lappend added $cell
+    }
+  }
+  if {![info exists first_names]} {
+    set first_names $names
+  }
+  set added_leakage [leakage_sum $added $::env(LEAKAGE_DIR)/leakage_added.tmp]
   foreach vt $flavors {
     set share($vt) [expr {100.0 * [llength $cells($vt)] / $count}]
   }
   puts [format "leakage: %-8s %7d %6.1f %6.1f %6.1f %8.3f %8.3f %8.3f %9.3f %8.1f" \
     $label $count $share(R) $share(L) $share(SL) $leakage(R) $leakage(L) $leakage(SL) $standard $sram]
-  dict set results $label [list $standard $share(SL) $share(R)]
+  if {[llength $added]} {
+    puts [format "leakage: %-8s %7d cells not in the first layout, %.3f uW" $label [llength $added] $added_leakage]
+  }
+  dict set results $label [list $standard $share(SL) $share(R) $added_leakage]
   ord::clear
 }
 
 # Compare the last layout with the first and hold it to the Vt mix
 lassign [dict get $results [lindex [dict keys $results] 0]] first
-lassign [dict get $results [lindex [dict keys $results] end]] last slvt rvt
+lassign [dict get $results [lindex [dict keys $results] end]] last slvt rvt added
 puts [format "leakage: standard-cell leakage %.3f uW from %.3f uW, %.1f%% less" $last $first [expr {100.0 * (1 - $last / $first)}]]
 set failed 0
 if {$slvt > $slvt_max} {
@@ -94,8 +112,9 @@ if {$rvt < $rvt_min} {
   puts [format "leakage: RVT share %.1f%% under its limit of %s%%" $rvt $rvt_min]
   incr failed
 }
-if {$last > $first} {
-  puts "leakage: standard-cell leakage rose"
+# Added cells may add their own leakage, and no more
+if {$last > $first + $added + 0.0005} {
+  puts [format "leakage: standard-cell leakage rose by more than the %.3f uW of the added cells" $added]
   incr failed
 }
 if {$failed} {

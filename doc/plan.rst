@@ -679,3 +679,101 @@ bounds. On run 15 it moves 4,493 cells and halves the standard-cell
 leakage at TT, from 31.2 to 15.4 uW, with 91.5% RVT and 3.0% SLVT cells.
 The closed derivative leaks more than release 1.0 (26.4 uW) because repair
 at the higher density took more SLVT cells (7.3% against 5.5%).
+
+Status ECO: clipping per chain
+------------------------------
+
+The MAC's firmware sets each receive chain's RF gain from the results, and
+lowers a chain's gain when its ADC clips. The result's saturation flag
+cannot serve: the longest 802.15.4z preamble (4,096 symbols) sums at most
+723 per derotated component into a tap, 2,961,408 against the 24-bit limit
+of 8,388,607, and the flag does not tell the chains apart. The status ECO
+therefore adds two read-only STATUS fields, chain A clipped in bit 29 and
+chain B clipped in bit 30, as the interface specification describes
+(AHB-Lite registers, Clipping flags). It is a late change to release 1.0's
+hand-off, made on the routed database of its leakage ECO and signed off
+as ``pdoa-status-eco``. Release 1.0 and the compact derivative do not have
+it: their RTL, testbench, scripts, settings and figures stay as they are,
+so make still rebuilds both.
+
+Logic
+~~~~~
+
+Each chain's samples are compared with -128 and +127 on the pins, I and Q
+apart, and the result is registered beside the port registers in the same
+cycle as the sample (``port_a_clipped``, ``port_b_clipped``). The compare
+takes no load off the port registers' outputs, which start the
+derotators' critical paths. A clip flag per chain (``clipped_a``,
+``clipped_b``) takes that bit with each accepted sample: the first sample
+of a preamble, accepted outside ACCUMULATE and DRAIN, sets or clears it,
+and later samples can only set it. When a result is formed, short or full,
+the control unit loads the flags into ``status_clipped_a`` and
+``status_clipped_b`` beside the last peak tap, at the same edge as the
+sequence number. A core reset clears all four flags. Every new flop is on
+an ungated leaf of the core clock tree, since the gated leaves near the
+control unit pass no edge in the cycle that forms a result. The answer
+crosses to the fabric clock through the existing 32-bit handshake, so no
+crossing is added.
+
+The RTL change is ``eco/status_rtl.patch``, which make applies to copies
+of the RTL in ``build/pdoa/status/rtl``. The testbench change is
+``eco/status_tb.patch`` with the new run in ``eco/tb``, applied the same
+way, because the frozen testbench expects STATUS [31:29] to read 0.
+``eco/pdoa-status.json`` is the ECO's design description.
+
+Patch of the layout
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched RTL, with release 1.0's script and settings,
+gives a netlist that differs from release 1.0's in places that the change
+does not reach, so it is not laid out. The registers whose function
+changed are found instead by simulating both synthesized netlists from the
+same random values on every register output, macro output and input, over
+4,096 vectors. Every data, clock and enable input of each register, clock
+gate and macro, and every output port, is compared. Only the six new flops
+and the data inputs of ``host_rdata[29]`` and ``host_rdata[30]`` differ.
+Synthesis had not merged the answer bits: ``host_rdata``, the handshake's
+``response_held`` and the slave's ``answer`` each keep a flop for bits 29,
+30 and 31 in the released netlist, so nothing is split, and the output
+cones of ``ahb_hrdata`` are unchanged.
+
+The fan-in cones of the changed inputs are then copied from the patched
+netlist into the database. A cone stops at a register, a macro output, an
+input or a net of the layout that computes the same function over the
+same vectors. Such a net is used only if it takes both values in at least
+1% of the vectors and has at least 50 ps of setup slack in every scene,
+so that the patch loads no critical net. The layout step
+(``flow/pdoa/status.tcl``) then:
+
+#. adds each copied gate as the RVT cell of its function and size, and
+   each new flop as a scan flop;
+#. moves the data inputs of ``host_rdata[29]`` and ``[30]`` onto the new
+   logic and removes the two gates that drove them;
+#. places each new cell on the nearest run of free sites to the mean of
+   the cells that it connects to (a flop goes by the logic that feeds it),
+   removing only the fill and decap under it, so no released cell moves;
+#. clocks each new flop from the nearest scan flop's leaf whose path from
+   ``core_clk`` has only buffers and inverters, and takes that flop's
+   scan enable;
+#. stitches the new flops one at a time between two core-clock flops of
+   one of the shortest chains, taking the flop and link with the least
+   detour first, so the chains stay within one flop of each other;
+#. routes again only the nets whose pins changed, fills the freed sites,
+   and extracts and times both modes at both corners.
+
+The step fails if any released cell moved or changed, or if a scene's
+worst setup or hold slack falls below 10 ps, or below the released
+layout's own worst where that is lower. The proofs of sign-off (the final
+netlist against the patched netlist and against the patched RTL) settle
+that the copy is right.
+
+Targets
+~~~~~~~
+
+Every target of release 1.0 holds on the ECO's layout, and its limits are
+release 1.0's. The chains must stay within one flop of each other, as the
+floorplan check requires of every layout (two would be allowed), the
+clock tree within 350 ps of insertion and 80 ps of skew with no new level,
+and the Vt mix within its bounds. The standard-cell leakage at TT may rise
+by the added cells' own leakage and no more. ``runs/status_eco.rst``
+gives the figures of the signed-off layout.

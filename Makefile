@@ -494,12 +494,15 @@ STATUS_GDS := $(STATUS_DIR)/$(BLOCK).gds
 STATUS_LIBERTY := $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,R L SL,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 STATUS_ANSWERS := u_control.host_rdata u_handshake.response_held u_ahb.answer
+# Least setup slack, in ps, of a layout net that the patch may load;
+# STATUS_REUSE_SLACK=-1000 loads any net and shows the step's floor check failing
+STATUS_REUSE_SLACK ?= 50
 
 .PHONY: status-eco status-signoff
 
 $(STATUS_DIR)/6_3_status.sha: $(ECO_DIR)/6_2_eco.odb $(ECO_DEF) $(STATUS_NETLIST) $(NETLIST) $(ECO_DIR)/$(BLOCK)_scan_chains.txt FORCE
 	@scripts/stamp.sh $@ $(ECO_DIR)/6_2_eco.odb $(ECO_DIR)/$(BLOCK).v $(STATUS_NETLIST) $(NETLIST) scripts/eco_cones.py \
-	  $(ECO_DIR)/$(BLOCK)_scan_chains.txt $(FLOW_LIB) \
+	  $(ECO_DIR)/$(BLOCK)_scan_chains.txt "reuse slack $(STATUS_REUSE_SLACK)" $(FLOW_LIB) \
 	  $(BASE_SETUP) flow/$(BLOCK)/status.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk "$(TOOL_VERSIONS)" "threads $(FLOW_THREADS)"
 
 $(STATUS_DIR)/6_3_status.odb: $(STATUS_DIR)/6_3_status.sha
@@ -508,6 +511,7 @@ $(STATUS_DIR)/6_3_status.odb: $(STATUS_DIR)/6_3_status.sha
 	  FLOW_DIR=$(STATUS_DIR) FLOW_CHECK=2 FLOW_SETUP=$(BASE_SETUP) FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) \
 	  STATUS_RELEASED=$(NETLIST) STATUS_NETLIST=$(STATUS_NETLIST) STATUS_LAYOUT=$(ECO_DIR)/$(BLOCK).v \
 	  STATUS_LIBERTY="$(STATUS_LIBERTY)" STATUS_ANSWERS="$(STATUS_ANSWERS)" STATUS_CHAINS=$(ECO_DIR)/$(BLOCK)_scan_chains.txt \
+	  STATUS_REUSE_SLACK=$(STATUS_REUSE_SLACK) \
 	  $(PNR_RUN) > $(STATUS_DIR)/6_3_status.log 2>&1 || { tail -30 $(STATUS_DIR)/6_3_status.log; exit 1; }
 	@grep -E "^(flow|route|check): " $(STATUS_DIR)/6_3_status.log
 

@@ -36,7 +36,8 @@ foreach scene $scenes {
 }
 
 # Write the patch from both synthesized netlists
-# Nets with less than 50 ps of setup slack in any scene take no new load.
+# Nets with less setup slack than the least given (50 ps) in any scene
+# take no new load.
 set file [open $dir/slack.txt w]
 foreach pin [get_pins -hierarchical * -filter "direction==output"] {
   set slack [get_property $pin slack_max]
@@ -47,7 +48,7 @@ foreach pin [get_pins -hierarchical * -filter "direction==output"] {
 close $file
 exec python3 scripts/eco_cones.py --released $::env(STATUS_RELEASED) --patched $::env(STATUS_NETLIST) \
   --layout $::env(STATUS_LAYOUT) --liberty {*}$::env(STATUS_LIBERTY) --macro $macro_master \
-  --answers {*}$::env(STATUS_ANSWERS) --slack $dir/slack.txt --reuse-slack 50 --out $dir/patch.tcl \
+  --answers {*}$::env(STATUS_ANSWERS) --slack $dir/slack.txt --reuse-slack $::env(STATUS_REUSE_SLACK) --out $dir/patch.tcl \
   > $dir/cones.log 2>@1
 puts [exec grep -E "^eco-cones: (answer|  |\[0-9\]+ )" $dir/cones.log]
 source $dir/patch.tcl

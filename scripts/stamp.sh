@@ -3,7 +3,10 @@
 
 # Hash each file argument and keep every other argument as written; the
 # stamp is rewritten, and so made newer, only when its content changes.
+# The draft has a name of its own, since two make runs side by side may
+# stamp the same step.
 stamp=$1
+draft=$stamp.new.$$
 shift
 mkdir -p "$(dirname "$stamp")"
 for input in "$@"; do
@@ -12,10 +15,10 @@ for input in "$@"; do
   else
     echo "$input"
   fi
-done > "$stamp.new"
-if cmp -s "$stamp.new" "$stamp"; then
-  rm "$stamp.new"
+done > "$draft"
+if cmp -s "$draft" "$stamp"; then
+  rm "$draft"
 else
-  mv "$stamp.new" "$stamp"
+  mv "$draft" "$stamp"
   echo "stamp: $stamp changed"
 fi

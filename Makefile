@@ -498,7 +498,7 @@ STATUS_ANSWERS := u_control.host_rdata u_handshake.response_held u_ahb.answer
 # STATUS_REUSE_SLACK=-1000 loads any net and shows the step's floor check failing
 STATUS_REUSE_SLACK ?= 50
 
-.PHONY: status-eco status-signoff
+.PHONY: status-eco status-signoff status-picture
 
 $(STATUS_DIR)/6_3_status.sha: $(ECO_DIR)/6_2_eco.odb $(ECO_DEF) $(STATUS_NETLIST) $(NETLIST) $(ECO_DIR)/$(BLOCK)_scan_chains.txt FORCE
 	@scripts/stamp.sh $@ $(ECO_DIR)/6_2_eco.odb $(ECO_DIR)/$(BLOCK).v $(STATUS_NETLIST) $(NETLIST) scripts/eco_cones.py \
@@ -538,6 +538,14 @@ $(STATUS_LEAKAGE): $(ECO_DEF) $(STATUS_DEF) scripts/leakage.tcl
 	  if [ $$status != 0 ] || ! grep -q "^leakage: PASS" $@; then tail -5 $(STATUS_DIR)/leakage.log; rm -f $@; exit 1; fi
 
 status-eco: $(STATUS_GDS) $(STATUS_LEAKAGE)
+
+# Picture of the released layout with the added and removed cells marked
+STATUS_PICTURE := runs/pdoa-status_eco.png
+
+status-picture: $(STATUS_PICTURE)
+
+$(STATUS_PICTURE): $(STATUS_DEF) scripts/eco_picture.py
+	@python3 scripts/eco_picture.py --def $(STATUS_DEF) --start $(ECO_DEF) --lef $(wordlist 2,5,$(LAYOUT_LEFS)) --out $@
 
 # Hand-off of the status ECO, beside release 1.0's
 STATUS_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(STATUS_DIR)/$(BLOCK)_$(corner).lib)

@@ -548,13 +548,15 @@ $(STATUS_PICTURE): $(STATUS_DEF) scripts/eco_picture.py
 	@python3 scripts/eco_picture.py --def $(STATUS_DEF) --start $(ECO_DEF) --lef $(wordlist 2,5,$(LAYOUT_LEFS)) --out $@
 
 # Hand-off of the status ECO, beside release 1.0's
+# The plain constraints are written and checked by the rules of release
+# 1.0's hand-off, pointed at the ECO's folder.
 STATUS_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(STATUS_DIR)/$(BLOCK)_$(corner).lib)
 STATUS_LVS := $(STATUS_DIR)/$(BLOCK)_lvs.v
 STATUS_VT := $(STATUS_DIR)/$(BLOCK)_vt_leakage.rpt
 STATUS_SCAN := $(STATUS_DIR)/$(BLOCK)_scan_chains.txt
 STATUS_SDCS := $(foreach case,$(HANDOFF_CASES),$(STATUS_DIR)/$(BLOCK)_$(case).sdc)
 STATUS_HANDOFF_FILES = $(STATUS_GDS) $(STATUS_DIR)/$(BLOCK).lef $(STATUS_VIEW_LIBS) $(STATUS_DIR)/$(BLOCK).v $(STATUS_LVS) \
-  $(STATUS_DIR)/$(BLOCK).spef $(STATUS_SDCS) $(STATUS_VT) $(STATUS_SCAN)
+  $(STATUS_DIR)/$(BLOCK).spef $(STATUS_VT) $(STATUS_SCAN)
 
 .PHONY: handoff-status
 
@@ -581,7 +583,7 @@ handoff-status: $(STATUS_HANDOFF_FILES)
 	@$(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(STATUS_DIR)
 	@python3 scripts/check_lvs_netlist.py --def $(STATUS_DEF) --netlist $(STATUS_LVS)
 	@$(MAKE) --no-print-directory scan-sim SCAN_DESCRIPTION=$(STATUS_SCAN) $(STATUS_VERIF)
-	@cd $(STATUS_DIR) && for file in $(notdir $(STATUS_HANDOFF_FILES)); do \
+	@cd $(STATUS_DIR) && for file in $(notdir $(STATUS_HANDOFF_FILES) $(STATUS_SDCS)); do \
 	  printf '%s  %10d  %s\n' $$(sha256sum $$file | cut -c1-64) $$(stat -c %s $$file) $$file; done > manifest.txt
 	@cat $(STATUS_DIR)/manifest.txt
 

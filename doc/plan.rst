@@ -754,7 +754,9 @@ so that the patch loads no critical net. The layout step
    removing only the fill and decap under it, so no released cell moves;
 #. clocks each new flop from the nearest scan flop's leaf whose path from
    ``core_clk`` has only buffers and inverters, and takes that flop's
-   scan enable;
+   scan enable; a new sink delays its leaf a little, so a leaf whose flops
+   end a path with under 20 ps of hold slack or start one with under
+   30 ps of setup slack is passed over while another lies within 20 um;
 #. stitches the new flops one at a time between two core-clock flops of
    one of the shortest chains, taking the flop and link with the least
    detour first, so the chains stay within one flop of each other;

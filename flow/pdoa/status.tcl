@@ -35,6 +35,37 @@ foreach scene $scenes {
     [dict get $floors $scene max] [dict get $floors $scene min]]
 }
 
+# Note the worst slack at each clock leaf's flops
+# A new sink delays its leaf a little, which takes hold slack from the
+# paths that end at the leaf's flops and setup slack from those that start
+# there.
+set leaf_slack {}
+foreach cell [get_cells * -filter "ref_name=~SDFH*"] {
+  set hold 1e30
+  set setup 1e30
+  set leaf ""
+  foreach pin [get_pins -of_objects $cell] {
+    set pin_name [lindex [split [get_full_name $pin] /] end]
+    if {$pin_name in {D SI}} {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack]} {
+        set hold [expr {min($hold, $slack)}]
+      }
+    } elseif {$pin_name eq "QN"} {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set setup [expr {min($setup, $slack)}]
+      }
+    } elseif {$pin_name eq "CLK"} {
+      set leaf [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  if {$leaf ne ""} {
+    lassign [expr {[dict exists $leaf_slack $leaf] ? [dict get $leaf_slack $leaf] : {1e30 1e30}}] worst_hold worst_setup
+    dict set leaf_slack $leaf [list [expr {min($worst_hold, $hold)}] [expr {min($worst_setup, $setup)}]]
+  }
+}
+
 # Write the patch from both synthesized netlists
 # Nets with less setup slack than the least given (50 ps) in any scene
 # take no new load.
@@ -325,7 +356,10 @@ foreach inst $added {
 puts "flow: $flow_step [llength $added] new cells placed, [llength $freed] fill and decap cells freed under them"
 
 # Clock each new flop from the nearest ungated leaf of the core clock
-# A flop behind a clock gate would miss the edge that forms a result.
+# A flop behind a clock gate would miss the edge that forms a result. A
+# leaf whose flops end a path with less than 20 ps of hold slack, or start
+# one with less than 30 ps of setup slack, is passed over while another
+# lies within 20 um.
 proc status_ungated {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -353,17 +387,31 @@ foreach inst [$block_db getInsts] {
   }
 }
 puts "flow: $flow_step [llength $leaves] scan flops on ungated core clock leaves"
+proc status_leaf_fits {leaf} {
+  global leaf_slack
+  set net [[[$leaf findITerm CLK] getNet] getName]
+  if {![dict exists $leaf_slack $net]} {
+    return 1
+  }
+  lassign [dict get $leaf_slack $net] hold setup
+  expr {$hold >= 20.0 && $setup >= 30.0}
+}
 foreach flop $flops {
   lassign [status_center $flop] x y
   set best ""
   foreach leaf $leaves {
     lassign [status_center $leaf] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {![status_leaf_fits $leaf]} {
+      set distance [expr {$distance + [flow_dbu 20.0]}]
+    }
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
+  lassign [status_center $best] lx ly
+  set best_distance [expr {abs($lx - $x) + abs($ly - $y)}]
   status_connect $flop CLK [list layout [string map {\\ {}} [$best getName]] CLK]
   [$flop findITerm SE] connect [[$best findITerm SE] getNet]
   dict set touched [[[$best findITerm SE] getNet] getName] [[$best findITerm SE] getNet]

@@ -371,3 +371,48 @@ release 1.0 only moves them with the smaller outline. Take their exact
 places from the derivative's LEF. The grid keeps its layers, straps and
 pitch, and its supply pins lie on M9 as before; the bumps of the IR
 analysis follow the same rule on the narrower die.
+
+Status ECO
+----------
+
+The status ECO (``pdoa-status-eco``) is release 1.0's block with two new
+read-only STATUS fields: bit 29 reads 1 when chain A clipped (an accepted
+sample of the last result's preamble had I or Q at -128 or +127) and bit
+30 the same for chain B. The interface specification gives their exact
+behaviour. Firmware that lowers a chain's RF gain reads them after each
+result. Release 1.0 and the compact derivative read 0 in both bits, and
+the compact derivative does not have the change.
+
+For chip integration nothing else changes. The ports, their edges, order
+and shapes, the outline, the grid and its supply pins, the clocks, modes,
+scan ports and every timing budget are release 1.0's, and the layout is
+release 1.0's with 53 cells added in free sites and 2 removed. No released
+cell, pin or clock buffer moved. The result word, every other register and
+every port behave as before.
+
+``make handoff`` builds the ECO's views beside release 1.0's, with the
+same names, in ``build/pdoa/status/``, and checks them as it checks 1.0's
+(LVS netlist against the layout, scan shift through the chain description,
+each plain constraint file against the block's own constraints). Its
+manifest is ``build/pdoa/status/manifest.txt``. Take every view of a chip
+that has the change from that folder, because the netlist, GDS, LEF,
+parasitics, timing views and scan chain description all differ from 1.0's:
+
+* The scan chains hold 6,520 flops, four chains of 544 and eight of 543,
+  and the six new flops change the order and the polarity of the chains
+  that hold them, so regenerate the test patterns from the ECO's scan
+  chain description.
+* The plain constraint files carry the same budgets. Their numbers follow
+  the ECO layout's own clock arrivals: the mean arrivals moved by less
+  than 0.1 ps, and the earliest and latest, which bound the scan ports, by
+  less than 1 ps.
+* The clock insertion of the block is the same as release 1.0's within
+  0.1 ps (ECO layout, measured by the clock-tree script in run 25):
+
+=======  ======================  ======================  ===================
+corner   ``core_clk`` (ps)       ``fab_clk`` (ps)        ``core_clk`` SRAMs
+=======  ======================  ======================  ===================
+SS       194.7 to 224.7          200.3 to 209.6          199.9 to 213.7
+TT       147.4 to 168.0          147.0 to 156.1          150.5 to 160.8
+FF       120.4 to 136.7          115.9 to 125.8          122.9 to 131.2
+=======  ======================  ======================  ===================

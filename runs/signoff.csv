@@ -67,3 +67,20 @@ pdoa-eco,setup_slack_ns,0.020134
 pdoa-eco,synth_cells,30125
 pdoa-eco,timed_endpoints,27120
 pdoa-eco,wire_length_um,180734
+pdoa-status-eco,bench_lanes,4
+pdoa-status-eco,bench_latency_cycles,302
+pdoa-status-eco,bench_samples_per_cycle,1
+pdoa-status-eco,cell_area_um2,5279.51
+pdoa-status-eco,core_area_um2,21253.2
+pdoa-status-eco,die_area_um2,22539.3
+pdoa-status-eco,excepted_endpoints,1296
+pdoa-status-eco,exceptions,10
+pdoa-status-eco,hold_slack_ns,0.005009
+pdoa-status-eco,max_delays_ns,1
+pdoa-status-eco,period_ns,1
+pdoa-status-eco,power_mw,34.1834
+pdoa-status-eco,result_latency_margin,-34
+pdoa-status-eco,setup_slack_ns,0.020131
+pdoa-status-eco,synth_cells,30399
+pdoa-status-eco,timed_endpoints,27144
+pdoa-status-eco,wire_length_um,181653

@@ -75,6 +75,20 @@ run  change                          stage reached   setup SS  TNS        hold F
 21   its leakage ECO, and the        sign-off        +20.7     0          +15.7 func,     0         0      5,311.2 um2, 69.8%
      hand-off                                                             +14.3 shift
                                                                           (sign-off)
+22   status ECO on release 1.0's     routed          -17.2     n/a        +11.5 (flow)    0         0      5,279.1 um2, 51.7%
+     leakage ECO, cones reusing      (failed its     (flow)
+     any net of equal function       floor)
+23   cones reuse only nets with      routed          -7.0      n/a        +12.1 (flow)    0         0      5,280.4 um2, 51.7%
+     50 ps of setup slack            (failed its     (flow)
+                                     floor)
+24   rail compare on the pins, in    sign-off        +20.1     0          +10.7 func,     0         0      5,279.5 um2, 51.7%
+     the RTL patch                   (frozen                              +3.1 shift
+                                     exceptions                           (sign-off)
+                                     unlisted)
+25   chains filled shortest first,   sign-off        +20.1     0          +9.8 func,      0         0      5,279.5 um2, 51.7%
+     leaves with room for a sink                                          +5.0 shift
+     (3fda057), writing the ECO's                                         (sign-off)
+     record
 ===  ==============================  ==============  ========  =========  ==============  ========  =====  ==================
 
 The records of the decisive runs are ``bank_pin_access.rst`` (runs 1 to
@@ -83,4 +97,5 @@ The records of the decisive runs are ``bank_pin_access.rst`` (runs 1 to
 rebuilt from an empty build folder), ``leakage_eco.rst`` (run 6),
 ``tracker_rework.rst`` (runs 7 to 9), ``ir_feed_points.rst`` (run 10),
 ``release_1_0.rst`` (runs 11 to 14), ``compact.rst`` (runs 15 to 17, the
-compact derivative) and ``release_1_1.rst`` (runs 18 to 21).
+compact derivative), ``release_1_1.rst`` (runs 18 to 21) and
+``status_eco.rst`` (runs 22 to 25, the status ECO).

@@ -404,8 +404,8 @@ parasitics, timing views and scan chain description all differ from 1.0's:
   chain description.
 * The plain constraint files carry the same budgets. Their numbers follow
   the ECO layout's own clock arrivals: the mean arrivals moved by less
-  than 0.1 ps, and the earliest and latest, which bound the scan ports, by
-  less than 1 ps.
+  than 0.1 ps, and the earliest and latest arrivals, which bound some
+  budgets, by at most 1.3 ps (release 1.2's hand-offs compared).
 * The clock insertion of the block is the same as release 1.0's within
   0.1 ps (ECO layout, measured by the clock-tree script in run 25):
 

@@ -89,6 +89,21 @@ run  change                          stage reached   setup SS  TNS        hold F
      leaves with room for a sink                                          +5.0 shift
      (3fda057), writing the ECO's                                         (sign-off)
      record
+26   release 1.2, e8bac3e, with      sign-off        +32.5     0          +14.0 func,     0         0      5,273.3 um2, 51.7%
+     ``--release``: release 1.0's                                         +5.3 shift
+     design                                                               (sign-off)
+27   its leakage ECO                 sign-off        +20.1     0          +15.0 func,     0         0      5,273.3 um2, 51.7%
+                                                                          +5.2 shift
+                                                                          (sign-off)
+28   release 1.2: the compact        sign-off        +33.1     0          +15.7 func,     0         0      5,311.2 um2, 69.8%
+     derivative                                                           +14.2 shift
+                                                                          (sign-off)
+29   its leakage ECO                 sign-off        +20.7     0          +15.7 func,     0         0      5,311.2 um2, 69.8%
+                                                                          +14.3 shift
+                                                                          (sign-off)
+30   release 1.2: the status ECO,    sign-off        +20.1     0          +9.8 func,      0         0      5,279.5 um2, 51.7%
+     and the three hand-offs                                              +5.0 shift
+                                                                          (sign-off)
 ===  ==============================  ==============  ========  =========  ==============  ========  =====  ==================
 
 The records of the decisive runs are ``bank_pin_access.rst`` (runs 1 to
@@ -97,5 +112,6 @@ The records of the decisive runs are ``bank_pin_access.rst`` (runs 1 to
 rebuilt from an empty build folder), ``leakage_eco.rst`` (run 6),
 ``tracker_rework.rst`` (runs 7 to 9), ``ir_feed_points.rst`` (run 10),
 ``release_1_0.rst`` (runs 11 to 14), ``compact.rst`` (runs 15 to 17, the
-compact derivative), ``release_1_1.rst`` (runs 18 to 21) and
-``status_eco.rst`` (runs 22 to 25, the status ECO).
+compact derivative), ``release_1_1.rst`` (runs 18 to 21),
+``status_eco.rst`` (runs 22 to 25, the status ECO) and
+``release_1_2.rst`` (runs 26 to 30).

@@ -589,8 +589,9 @@ handoff-status: $(STATUS_HANDOFF_FILES)
 
 # Sign-off of the status ECO: its layout on the leakage ECO's, the
 # project's own checks of the patched RTL and of the layout, and the
-# command on its own configuration. The checks simulate in a folder of
-# their own, so that they can run beside release 1.0's.
+# command on its own configuration, early on the layout first. The checks
+# simulate in a folder of their own, so that they can run beside release
+# 1.0's.
 STATUS_VERIF := VERIF_RTL="$(STATUS_RTL_FILES)" VERIF_DIR=$(STATUS_DIR)/verif
 
 status-signoff:
@@ -606,6 +607,7 @@ status-signoff:
 	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(STATUS_DEF) || status=1; \
 	  $(MAKE) --no-print-directory xcheck latency $(STATUS_VERIF) || status=1; \
 	  $(MAKE) --no-print-directory scan-sim SCAN_DESCRIPTION=$(STATUS_DIR)/$(BLOCK)_scan_chains.txt $(STATUS_VERIF) || status=1; \
+	  signoff run signoff/pdoa-status-eco.toml --early $(STATUS_DEF) --out build/signoff/pdoa-status-eco-early || status=1; \
 	  signoff run signoff/pdoa-status-eco.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	  echo "status-signoff: own checks and sign-off command finished with status $$status"; exit $$status
 
@@ -689,12 +691,11 @@ ci: check-constraints check-floorplan vt-mix scan-sim early equiv
 ci-derivative: check-constraints check-floorplan vt-mix unit-areas early
 
 # The status ECO's checks of every landing: the patched bench in the
-# sign-off command, and its early run on the patched layout
-ci-status: $(STATUS_DEF)
+# sign-off command. Its early run needs release 1.0 routed and the patch,
+# which took CI to 26 minutes, so make signoff runs it instead.
+ci-status: $(STATUS_DIR)/patched
 	@echo "ci-status: sign-off checks of the patched sources (lock,design,bench)"
 	@signoff run signoff/pdoa-status-eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/pdoa-status-eco-sources
-	@echo "ci-status: signoff --early on $(STATUS_DEF)"
-	@signoff run signoff/pdoa-status-eco.toml --early $(STATUS_DEF) --out build/signoff/pdoa-status-eco-early
 
 clean:
 	rm -rf $(BUILD)

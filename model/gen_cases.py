@@ -6,8 +6,10 @@ import sys
 
 import numpy as np
 
-from pdoa_model import (TAPS, HALF_TAPS, SUM_MAX, SUM_MIN, CORDIC_ANGLES, SLIP_NAMES, Config, Core,
-                        Samples, check_case, cordic_phase, derotate, summary_lines)
+from pdoa_model import (TAPS, HALF_TAPS, SUM_MAX, SUM_MIN, CORDIC_ANGLES, SLIP_NAMES, STEP_CORE_RESET,
+                        STEP_ENABLE_CLEAR, STEP_ENABLE_SET, STEP_ABORTED, STEP_DROPPED, STEP_FABRIC_RESET,
+                        STEP_HELD, STEP_NAMES, STEP_PREAMBLE, Config, Core, Samples, check_case, cordic_phase,
+                        derotate, run_preambles, summary_lines)
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 PULSE_WIDTH = 0.6
@@ -184,10 +186,10 @@ def write_file(directory, filename, text, note):
     print(f"  wrote {filename} ({note}, {os.path.getsize(path)} bytes)")
 
 
-def write_case(directory, name, config, preambles, notes=(), registers=None, trace=False, clip=False):
+def write_case(directory, name, config, preambles, notes=(), registers=None, trace=False, clip=False,
+               steps=None):
     print(f"case {name}", flush=True)
-    core = Core(config)
-    results = [core.run(preamble) for preamble in preambles]
+    core, results, status_words = run_preambles(config, preambles, steps)
 
     # write configuration and samples
     words = (registers or config.registers()) + [len(preambles)]
@@ -212,9 +214,19 @@ def write_case(directory, name, config, preambles, notes=(), registers=None, tra
         write_file(directory, f"{name}.clip.hex", hex_lines([r.status_clip for r in results], 1),
                    f"{len(results)} clip flag pairs, chain B in bit 1")
 
+    # write steps and the clipping fields of STATUS after each
+    if steps is not None:
+        write_file(directory, f"{name}.step.hex", hex_lines(steps, 1), f"{len(steps)} steps")
+        write_file(directory, f"{name}.flags.hex", hex_lines(status_words, 8),
+                   "STATUS bits 31:29 and 7:6 after each step")
+
     # write summary
     lines = summary_lines(name, config, results)
     lines += [f"  stimulus {note}" for note in notes]
+    if steps is not None:
+        for s, (step, word) in enumerate(zip(steps, status_words)):
+            lines.append(f"  step {s}: {STEP_NAMES[step]}, then STATUS[7:6] {word >> 6 & 3:02b}, "
+                         f"[30:29] {word >> 29 & 3:02b}")
     if trace:
         for p, result in enumerate(results):
             peaks = " ".join(str(entry["peak"]) for entry in result.symbols)
@@ -849,6 +861,69 @@ def case_clip_full(directory):
         print(f"  preamble {p}: clip flags {result.status_clip:02b} (chain B, chain A)")
 
 
+# Steps of clip_since: the step, the samples of the preamble that it sends, the rails placed in
+# it as (sample, chain, component, value), and the STATUS[7:6] planned after it (chain B, chain A).
+CLIP_SINCE_STEPS = (
+    (STEP_PREAMBLE, TAPS, ((400, 0, 1, 127),), 0b01),
+    (STEP_PREAMBLE, TAPS, (), 0b01),
+    (STEP_PREAMBLE, 300, (), 0b01),
+    (STEP_HELD, 200, (), 0b01),
+    (STEP_ABORTED, 0, (), 0b01),
+    (STEP_ENABLE_SET, 0, (), 0b00),
+    (STEP_ENABLE_CLEAR, 0, (), 0b00),
+    (STEP_DROPPED, 0, (), 0b00),
+    (STEP_ENABLE_SET, 0, (), 0b00),
+    (STEP_PREAMBLE, 250, ((0, 1, 0, -128),), 0b10),
+    (STEP_PREAMBLE, TAPS, (), 0b10),
+    (STEP_ENABLE_CLEAR, 0, (), 0b10),
+    (STEP_ENABLE_SET, 0, (), 0b00),
+    (STEP_PREAMBLE, TAPS, ((TAPS - 1, 0, 0, -128),), 0b01),
+    (STEP_PREAMBLE, 150, ((149, 1, 1, 127),), 0b11),
+    (STEP_FABRIC_RESET, 0, (), 0b11),
+    (STEP_CORE_RESET, 0, (), 0b00),
+    (STEP_ENABLE_SET, 0, (), 0b00),
+    (STEP_PREAMBLE, TAPS, ((10, 0, 0, 127), (900, 1, 1, -128)), 0b11),
+    (STEP_CORE_RESET, 0, (), 0b00),
+)
+
+
+def case_clip_since(directory):
+    rng = np.random.default_rng(131)
+    config = Config()
+    preambles = []
+    notes = []
+    steps = []
+    for step, count, rails, _ in CLIP_SINCE_STEPS:
+        steps.append(step)
+        if step not in (STEP_PREAMBLE, STEP_HELD):
+            continue
+        p = len(preambles)
+        paths = random_paths(rng, rng.integers(40, 900), rng.uniform(50.0, 70.0))
+        pdoa = rng.uniform(-0.5, 0.5)
+        carrier = rng.uniform(-20.0, 20.0)
+        block = synthesize(rng, count, paths, pdoa=pdoa, carrier=per_sample(carrier), noise=3.0)
+        block = np.clip(block, -127, 126)
+        for sample, chain, component, value in rails:
+            block[sample, 2 * chain + component] = value
+        preambles.append(Samples(block))
+        placed = ", ".join(f"chain {'AB'[chain]} {'IQ'[component]} at {value} in sample {sample}"
+                           for sample, chain, component, value in rails)
+        notes.append(f"{p}: {describe(paths, pdoa, carrier, 3.0)}; {placed if placed else 'no sample at a rail'}")
+    write_case(directory, "clip_since", config, preambles, notes, clip=True, steps=steps)
+
+    # check the purpose of each step
+    _, results, words = run_preambles(config, preambles, steps)
+    for s, ((step, _, _, planned), word) in enumerate(zip(CLIP_SINCE_STEPS, words)):
+        require(word >> 6 & 3 == planned, f"step {s} ({STEP_NAMES[step]}) leaves STATUS[7:6] at "
+                                          f"{word >> 6 & 3:02b}, {planned:02b} planned")
+
+    # The testbench reads a sequence number of p mod 8 in every case, so a core reset must fall
+    # before a preamble whose number is a multiple of 8.
+    for p, result in enumerate(results):
+        require(result.sequence == p % 8, f"preamble {p} has sequence number {result.sequence}")
+    print("  STATUS[7:6] after each step: " + " ".join(f"{word >> 6 & 3:02b}" for word in words))
+
+
 CASES = {
     "workload": case_workload,
     "start_freq": case_start_freq,
@@ -871,6 +946,7 @@ CASES = {
     "reference": case_reference,
     "loop_pull": case_loop_pull,
     "clip_full": case_clip_full,
+    "clip_since": case_clip_since,
 }
 
 

@@ -23,6 +23,26 @@ HOLD = 1
 SKIP = -1
 SLIP_NAMES = {HOLD: "hold", SKIP: "skip", 0: "none"}
 
+# Steps of a case with a step file
+STEP_PREAMBLE = 0
+STEP_HELD = 1
+STEP_ENABLE_CLEAR = 2
+STEP_ENABLE_SET = 3
+STEP_ABORTED = 4
+STEP_DROPPED = 5
+STEP_FABRIC_RESET = 6
+STEP_CORE_RESET = 7
+STEP_NAMES = {
+    STEP_PREAMBLE: "preamble",
+    STEP_HELD: "preamble held behind a dropped one",
+    STEP_ENABLE_CLEAR: "enable cleared",
+    STEP_ENABLE_SET: "enable set",
+    STEP_ABORTED: "preamble aborted",
+    STEP_DROPPED: "preamble dropped",
+    STEP_FABRIC_RESET: "fabric reset",
+    STEP_CORE_RESET: "core reset",
+}
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -207,6 +227,8 @@ class Result:
     symbols: list = field(default_factory=list)
     clipped_a: bool = False
     clipped_b: bool = False
+    since_a: bool = False
+    since_b: bool = False
 
     @property
     def word(self):
@@ -222,6 +244,11 @@ class Result:
         return int(self.clipped_a) | int(self.clipped_b) << 1
 
     @property
+    def status_since(self):
+        """STATUS bits 7:6 once this result is formed (bit 1 chain B, bit 0 chain A)."""
+        return int(self.since_a) | int(self.since_b) << 1
+
+    @property
     def slips(self):
         return [(entry["symbol"], SLIP_NAMES[entry["slip"]])
                 for entry in self.symbols if entry["slip"]]
@@ -233,11 +260,21 @@ class Core:
         self.config = config
         self.cir = np.zeros((4, TAPS), dtype=np.int64)
         self.sequence = 0
+        self.enabled = True
+        self.clipped = (False, False)
+        self.since = (False, False)
 
     def run(self, samples):
+        if not self.enabled:
+            raise ValueError("a preamble is accepted only with the enable set")
         result = Result(sequence=self.sequence, samples=samples.count)
         result.clipped_a, result.clipped_b = samples.clipped()
         self.sequence += 1
+
+        # keep each chain's flag from one shadow load to the next
+        self.clipped = (result.clipped_a, result.clipped_b)
+        self.since = (self.since[0] or result.clipped_a, self.since[1] or result.clipped_b)
+        result.since_a, result.since_b = self.since
         self.accumulate(samples, result)
         if samples.count < TAPS:
             result.short = True
@@ -245,6 +282,35 @@ class Core:
         self.search(result)
         self.phase(result)
         return result
+
+    def set_enable(self, value):
+        # Setting the enable loads the shadows, which clears the flags since enable.
+        if value and not self.enabled:
+            self.since = (False, False)
+        self.enabled = value
+
+    def abort(self):
+        # A preamble aborted by clearing the enable forms no result.
+        if not self.enabled:
+            raise ValueError("only a preamble accepted with the enable set can be aborted")
+        self.enabled = False
+
+    def core_reset(self):
+        # With the enable set, the shadow load after the reset clears the flags again.
+        self.sequence = 0
+        self.clipped = (False, False)
+        self.since = (False, False)
+
+    def fabric_reset(self):
+        # The registers return to their reset values and the enable is cleared; STATUS keeps its flags.
+        self.config = Config()
+        self.enabled = False
+
+    def status_clip_word(self):
+        """STATUS with only bits 31:29 and 7:6, the clipping fields, as read now."""
+        last = int(self.clipped[0]) | int(self.clipped[1]) << 1
+        since = int(self.since[0]) | int(self.since[1]) << 1
+        return last << 29 | since << 6
 
     def accumulate(self, samples, result):
         config = self.config
@@ -427,10 +493,45 @@ def load_case(directory, name):
     return config, preambles
 
 
-def run_preambles(config, preambles):
+def load_steps(directory, name):
+    prefix = os.path.join(directory, name)
+    if not os.path.exists(prefix + ".step.hex"):
+        return None
+    return read_hex(prefix + ".step.hex")
+
+
+def run_preambles(config, preambles, steps=None):
     core = Core(config)
-    results = [core.run(preamble) for preamble in preambles]
-    return core, results
+    if steps is None:
+        results = [core.run(preamble) for preamble in preambles]
+        return core, results, []
+    results = []
+    words = []
+    remaining = iter(preambles)
+    for step in steps:
+        if step in (STEP_PREAMBLE, STEP_HELD):
+            # A preamble dropped while the result waits forms no result.
+            results.append(core.run(next(remaining)))
+        elif step == STEP_ENABLE_CLEAR:
+            core.set_enable(False)
+        elif step == STEP_ENABLE_SET:
+            core.set_enable(True)
+        elif step == STEP_ABORTED:
+            core.abort()
+        elif step == STEP_DROPPED:
+            # A preamble dropped with the enable clear forms no result.
+            if core.enabled:
+                raise ValueError("a step drops a preamble only with the enable clear")
+        elif step == STEP_FABRIC_RESET:
+            core.fabric_reset()
+        elif step == STEP_CORE_RESET:
+            core.core_reset()
+        else:
+            raise ValueError(f"unknown step {step}")
+        words.append(core.status_clip_word())
+    if next(remaining, None) is not None:
+        raise ValueError("the steps leave preambles unsent")
+    return core, results, words
 
 
 def summary_lines(name, config, results):
@@ -461,7 +562,8 @@ def summary_lines(name, config, results):
 
 def check_case(directory, name):
     config, preambles = load_case(directory, name)
-    core, results = run_preambles(config, preambles)
+    steps = load_steps(directory, name)
+    core, results, status_words = run_preambles(config, preambles, steps)
     prefix = os.path.join(directory, name)
     expected_words = read_hex(prefix + ".res.hex")
     expected_peaks = read_hex(prefix + ".peak.hex")
@@ -478,6 +580,9 @@ def check_case(directory, name):
     if os.path.exists(prefix + ".clip.hex"):
         if [result.status_clip for result in results] != read_hex(prefix + ".clip.hex"):
             failures.append("clip flags")
+    if steps is not None:
+        if status_words != read_hex(prefix + ".flags.hex"):
+            failures.append("STATUS clipping fields")
     return results, failures
 
 

@@ -466,9 +466,59 @@ def test_clip_flags():
     check(result.word >> 61 == 0 and not result.saturated, "result word with clipping")
 
 
+def test_clip_since():
+    def clipped_block(chain):
+        block = np.full((40, 4), 5, dtype=np.int64)
+        if chain is not None:
+            block[7, 2 * chain + 1] = -128
+        return Samples(block)
+
+    # set per chain, kept through a result without clipping
+    core = Core(Config())
+    result = core.run(clipped_block(0))
+    check(result.status_since == 1 and result.status_clip == 1, f"chain A clipped: {result.status_since:02b}")
+    result = core.run(clipped_block(None))
+    check(result.status_since == 1 and result.status_clip == 0, f"kept through a result: {result.status_since:02b}")
+    check(core.status_clip_word() == 0x40, f"STATUS fields {core.status_clip_word():08x}")
+    result = core.run(clipped_block(1))
+    check(result.status_since == 3 and result.status_clip == 2, f"chain B added: {result.status_since:02b}")
+
+    # only setting the enable clears them
+    core.set_enable(True)
+    check(core.status_clip_word() == 0x400000C0, "enable written again while set")
+    core.set_enable(False)
+    check(core.status_clip_word() == 0x400000C0, "enable cleared")
+    core.set_enable(True)
+    check(core.status_clip_word() == 0x40000000, f"enable set: {core.status_clip_word():08x}")
+
+    # a fabric reset and an abort keep them, a core reset clears both fields
+    core.run(clipped_block(1))
+    core.fabric_reset()
+    check(core.status_clip_word() == 0x40000080 and not core.enabled, "fabric reset")
+    core.set_enable(True)
+    core.run(clipped_block(0))
+    core.abort()
+    check(core.status_clip_word() == 0x20000040, "abort")
+    try:
+        core.run(clipped_block(1))
+        check(False, "preamble accepted with the enable clear")
+    except ValueError:
+        pass
+    core.core_reset()
+    check(core.status_clip_word() == 0 and core.sequence == 0, "core reset")
+
+    # steps as a case gives them
+    preambles = [clipped_block(1), clipped_block(None)]
+    steps = [model.STEP_PREAMBLE, model.STEP_ENABLE_CLEAR, model.STEP_DROPPED, model.STEP_ENABLE_SET,
+             model.STEP_HELD, model.STEP_CORE_RESET]
+    _, results, words = model.run_preambles(Config(), preambles, steps)
+    check(words == [0x40000080, 0x40000080, 0x40000080, 0x40000000, 0, 0], f"steps give {words}")
+    check([result.sequence for result in results] == [0, 1], "sequence numbers of the steps")
+
+
 TESTS = [test_sine_table, test_derotation, test_angle_map, test_registers, test_cordic, test_search,
          test_slip, test_against_scalar_reference, test_loop_convergence, test_saturation,
-         test_clip_flags]
+         test_clip_flags, test_clip_since]
 
 
 def main():

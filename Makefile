@@ -711,3 +711,6 @@ test:
 	@$(MAKE) --no-print-directory ci
 	@$(MAKE) --no-print-directory ci-derivative CONFIG=pdoa-compact
 	@$(MAKE) --no-print-directory ci-status
+
+# Spare base and metal-only change of release 1.3
+include eco/spare.mk

@@ -229,13 +229,17 @@ clock-tree: $(FINAL_DEF)
 	done; exit $$failed
 
 # Sign-off from a clean checkout: synthesis and release 1.0's layout up to
-# its leakage ECO, then each configuration and the status ECO side by
-# side, each with the whole flow, the command and the project's own checks
-# of its layouts; the checks of the RTL run with release 1.0's
+# its leakage ECO, the status ECO, the spare base and the metal-only
+# change, one after the other, then each configuration and the three later
+# layouts side by side, each with the whole flow, the command and the
+# project's own checks of its layouts; the checks of the RTL run with
+# release 1.0's
 signoff:
 	@$(MAKE) --no-print-directory synth
 	@$(MAKE) --no-print-directory final eco $(ECO_DIR)/$(BLOCK)_scan_chains.txt CONFIG=$(BLOCK) THREADS=$(THREADS)
-	@$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse $(addprefix signoff-,$(CONFIGS)) signoff-status THREADS=$(THREADS); \
+	@$(MAKE) --no-print-directory status-eco spare-base metal-eco CONFIG=$(BLOCK) THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory -k -j 5 --output-sync=recurse $(addprefix signoff-,$(CONFIGS)) signoff-status \
+	  signoff-spare signoff-metal THREADS=$(THREADS); \
 	  status=$$?; echo "signoff: every configuration finished with status $$status"; exit $$status
 
 $(addprefix signoff-,$(CONFIGS)): signoff-%:
@@ -245,6 +249,12 @@ $(addprefix signoff-,$(CONFIGS)): signoff-%:
 # before builds, so it runs beside the configurations
 signoff-status:
 	@$(MAKE) --no-print-directory status-signoff CONFIG=$(BLOCK) THREADS=$(THREADS)
+
+signoff-spare:
+	@$(MAKE) --no-print-directory spare-signoff CONFIG=$(BLOCK) THREADS=$(THREADS)
+
+signoff-metal:
+	@$(MAKE) --no-print-directory metal-signoff CONFIG=$(BLOCK) THREADS=$(THREADS)
 
 RTL_CHECKS := $(if $(filter $(BLOCK),$(CONFIG)),xcheck latency test-long)
 
@@ -386,6 +396,8 @@ $(HANDOFF_VT): $(LEAKAGE_REPORT)
 handoff:
 	@for config in $(CONFIGS); do $(MAKE) --no-print-directory handoff-config CONFIG=$$config || exit 1; done
 	@$(MAKE) --no-print-directory handoff-status CONFIG=$(BLOCK)
+	@$(MAKE) --no-print-directory handoff-spare CONFIG=$(BLOCK)
+	@$(MAKE) --no-print-directory handoff-metal CONFIG=$(BLOCK)
 
 handoff-config: $(HANDOFF_FILES) $(HANDOFF_SDC_CHECKS) check-lvs-netlist scan-sim-handoff
 	@cd $(HANDOFF_DIR) && for file in $(notdir $(HANDOFF_FILES)); do \
@@ -711,6 +723,7 @@ test:
 	@$(MAKE) --no-print-directory ci
 	@$(MAKE) --no-print-directory ci-derivative CONFIG=pdoa-compact
 	@$(MAKE) --no-print-directory ci-status
+	@$(MAKE) --no-print-directory ci-metal
 
 # Spare base and metal-only change of release 1.3
 include eco/spare.mk

@@ -250,7 +250,7 @@ SPARE_MAP_CELLS := $(foreach cell,INVx1 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AOI
 # Least setup slack, in ps, of a layout net that the patch may load
 METAL_REUSE_SLACK ?= 50
 
-.PHONY: metal-patch metal-eco metal-picture handoff-metal metal-signoff
+.PHONY: metal-patch metal-eco metal-picture handoff-metal metal-signoff ci-metal signoff-spare signoff-metal
 
 $(METAL_PATCH_DIR)/patch.v: $(STATUS_NETLIST) $(METAL_NETLIST) $(SPARE_DIR)/6_4_spare.odb scripts/metal_patch.py scripts/eco_cones.py
 	@mkdir -p $(METAL_PATCH_DIR)
@@ -398,3 +398,10 @@ metal-signoff:
 	  signoff run signoff/pdoa-metal-eco.toml --early $(METAL_DEF) --out build/signoff/pdoa-metal-eco-early || status=1; \
 	  signoff run signoff/pdoa-metal-eco.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	  echo "metal-signoff: own checks and sign-off command finished with status $$status"; exit $$status
+
+# The fix's checks of every landing: the doubly patched bench in the
+# sign-off command. Its layouts need release 1.2's, which CI does not
+# build, so make signoff runs their early sign-off.
+ci-metal: $(METAL_DIR)/patched
+	@echo "ci-metal: sign-off checks of the doubly patched sources (lock,design,bench)"
+	@signoff run signoff/pdoa-metal-eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/pdoa-metal-eco-sources

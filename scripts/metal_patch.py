@@ -294,7 +294,7 @@ def bind(arguments):
         if not match:
             continue
         cluster = match.group(1)
-        tie = f"{cluster}_tie"
+        tie = f"{cluster}_low"
         kind = FUNCTIONS.get(master, "flop" if master.startswith("SDFH") else None)
         if kind is None:
             continue

@@ -94,7 +94,7 @@ if {$flow_part eq "cells"} {
     }
     set prefix [format spare_%02d $index]
     if {![dict exists $tie_nets $index]} {
-      set tie_net [odb::dbNet_create $block_db ${prefix}_tie]
+      set tie_net [odb::dbNet_create $block_db ${prefix}_low]
       dict set tie_nets $index $tie_net
       lappend route [list new [$tie_net getName]]
     }

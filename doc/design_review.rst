@@ -14,7 +14,11 @@ and 22 come from the review of the compact derivative's plan (specification,
 Compact derivative), before any work on it. Rows 23 to 27 come from the
 review of the late functional change (specification, Status ECO: clipping
 per chain), before any work on it. That plan first reported saturation per
-chain, and row 23 turned it into clipping per chain.
+chain, and row 23 turned it into clipping per chain. Rows 28 to 31 come
+from the review of the spare base and the metal-only change
+(specification, Spare cells and a metal-only change), before any work on
+them. That review found the new fields' reset and load behaviour, the
+scan arithmetic, the clock-tree margin and the Vt mix sound.
 
 A proposal for a faster speed grade, the same RTL closed at 1.2 GHz in
 release 1.0's outline, was reviewed the same way and withdrawn. The core
@@ -292,3 +296,53 @@ the RTL and the specification. No work or test follows from it.
      - Each added flop and each removed gate is listed under ``except``
        with the reason.
      - the [frozen] check of ``pdoa-status-eco``
+   * - 28. The place-and-route tool's ECO step routes again the whole wire
+       of every net whose pins change. A tapped net with an M6 run (a clip
+       flag, the load, the result strobe or the reset) routed again on M2
+       to M4 loses that run and its V4 and V5 cuts, so those masks change
+       and a [frozen] ``layers`` check fails.
+     - medium
+     - Held routing on M2 to M4 with every other wire held. A tapped net
+       keeps its released wire and gains a branch from one of its pins. A
+       net is routed anew only where its released wire lies on M2 to M4,
+       and the splice refuses any other. [frozen] ``layers`` keeps M5 to
+       M9 and V4 to V9, and the changed masks are listed.
+     - [frozen] ``layers`` of ``pdoa-metal-eco``; the fix's list of
+       changed masks (M1 to M4 and V1 to V3 changed, V4 to V9 and M5 to
+       M9 kept)
+   * - 29. In the plan as first written, eight of each cluster's twelve
+       spare gates were xp sizes, which the layout's dont-use list keeps
+       out because they crowd the M1 pins. So 256 of 384 spare gates would
+       have pins that a fix might not reach, with no way to move or resize
+       them.
+     - medium
+     - x1 sizes (INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1, XOR2x1)
+       and a BUFx2. The sites are also clear of M2 wire and V1 cuts, since
+       a spare placed on any fill left ``spare_03_nand2_0`` with no access
+       to pins A and B under a held M2 wire.
+     - sign-off DRC of ``pdoa-spare`` and ``pdoa-metal-eco``; the held
+       route of the fix with no violation of the new wire
+   * - 30. A single "clipped since enable" bit cannot say which chain.
+       With results 1 to 4 and only result 2 clipping in chain B, firmware
+       reading STATUS after result 4 saw the bit set and [30:29] clear, and
+       could not tell which chain's gain to lower.
+     - medium
+     - One field per chain, [6] chain A and [7] chain B clipped since
+       enable, beside the overrun flag [5]. [31] still reads 0. The
+       interface specification states that clearing them means clearing
+       and setting the enable, which aborts a preamble or search in
+       progress.
+     - ``clipped_since`` (chain A only, chain B only, kept through an
+       unclipped result, cleared by setting the enable and by a core reset
+       alone)
+   * - 31. The sign-off command draws one-bit mutants at random, so a
+       mutant that takes the new bits from [30:29] can never be drawn, and
+       one that ignores the load only by chance.
+     - low
+     - The new run is also seen to fail on faulty copies of the doubly
+       patched RTL, besides the command's own draw.
+     - ``make metal-faults``: ``clipped_since`` fails on each of nine
+       faulty copies (bits taken from [30:29], load or core reset not
+       clearing, chains swapped, set by every result, by a dropped or an
+       aborted preamble, overwritten by a result, cleared while the
+       enable is clear)

@@ -416,3 +416,143 @@ SS       194.7 to 224.7          200.3 to 209.6          199.9 to 213.7
 TT       147.4 to 168.0          147.0 to 156.1          150.5 to 160.8
 FF       120.4 to 136.7          115.9 to 125.8          122.9 to 131.2
 =======  ======================  ======================  ===================
+
+Spare base and metal-only change
+--------------------------------
+
+Release 1.3 hands off two layouts of the block. The spare base
+(``pdoa-spare``) is the status ECO's block with 468 spare cells in 36
+clusters, placed in free sites so that later fixes can be made in the
+metal masks alone. Its function, and all that it shows at its ports and
+registers, is release 1.2's. The metal-only change (``pdoa-metal-eco``) is
+the spare base with some of those spares wired up. In it STATUS bit 6
+reads 1 when chain A has clipped in a result since the enable was last
+set, and bit 7 the same for chain B. The interface specification gives
+their exact behaviour (AHB-Lite registers, Clipping since enable). Release
+1.0, the compact derivative, release 1.2 and the spare base read 0 in both
+bits. A chip whose base layers were made from the spare base takes the fix
+with new metal masks only.
+
+For chip integration, the following changes:
+
+* STATUS [7:6] in the metal-only change, as above. Firmware clears them
+  by clearing and setting the enable, which aborts a preamble or search
+  in progress.
+* The views. Take every view from the folder of the layout that you use,
+  because each is written from its own layout. The netlist, GDS and
+  parasitics differ from release 1.2's and between the two layouts.
+* The masks of the fix. M1, V1, M2, V2, M3, V3 and M4 change. The M1
+  change is only VIA12 landing pads (18 x 22 nm) that lie inside the
+  cells' own M1 pins.
+* The spare cells, which later fixes use by their names (see Spare
+  cells below).
+* The scan chains, which now hold the 36 spare flops (see Scan chains of
+  release 1.3 below).
+* The clock sinks. Each spare flop is a new sink on an ungated leaf of its
+  domain, 32 on ``core_clk`` and 4 on ``fab_clk``.
+
+The rest stays as in release 1.2. The ports, their edges, order and
+shapes, the outline, the grid and its supply pins, the clocks, modes, scan
+ports and every timing budget are the same. The spare base moves no
+released cell, pin or clock buffer, and takes only fill and decap from
+under the spares. The fix adds, removes and moves no cell, fill included,
+so its base layers are the spare base's, all 91,382 components, and so
+are V4 to V9 and M5 to M9. Its new wires lie on M2 to M4, with landing
+pads on M1.
+
+``make handoff`` builds the views of both layouts beside the earlier
+ones, with the same names, in ``build/pdoa/spare/`` and
+``build/pdoa/metal/``. It checks them as it checks release 1.0's: the LVS
+netlist against the layout, the scan shift through the chain
+description, and each plain constraint file against the block's own
+constraints. Each folder has its own ``manifest.txt`` with the size and
+SHA-256 sum of every file.
+
+=====================  =================================  =====  =====
+view                   file                               base   fix
+=====================  =================================  =====  =====
+layout                 ``pdoa.gds``                       yes    yes
+abstract               ``pdoa.lef``                       yes    yes
+timing                 ``pdoa_slow.lib``,                 yes    yes
+                       ``pdoa_typical.lib``,
+                       ``pdoa_fast.lib``
+logical netlist        ``pdoa.v``                         yes    yes
+physical netlist       ``pdoa_lvs.v``                     yes    yes
+parasitics             ``pdoa.spef``                      yes    yes
+constraints            ``pdoa_<mode>_<corner>.sdc``       yes    yes
+Vt and leakage         ``pdoa_vt_leakage.rpt``            yes    yes
+scan chains            ``pdoa_scan_chains.txt``           yes    yes
+spare cells            ``spare_cells.txt``                yes    no
+changed masks          ``pdoa_changed_masks.txt``         no     yes
+spares used            ``spares_used.txt``                no     yes
+=====================  =================================  =====  =====
+
+The plain constraint files carry the same budgets, with their numbers
+taken from each layout's own clock arrivals. The Vt and leakage report of
+the base gives release 1.2's layout and the base, and the fix's adds the
+fix. The standard-cell leakage at TT is 13.934 uW in release 1.2, 13.971
+uW in the spare base and 13.972 uW in the fix, and the SRAMs' 1,031.2 uW
+is unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+Each cluster holds two INVx1, one BUFx2, two NAND2x1, two NOR2x1, one
+AOI21x1, one OAI21x1, one AOI22x1, one XOR2x1, one scan flop (SDFHx1) and
+one TIELOx1, all RVT. Every gate input and the flop's D are on the
+cluster's tie net ``spare_NN_low``, and every output is open. The cells
+are named ``spare_NN_KIND``, with NN the cluster from 00 to 35 and KIND
+one of ``flop``, ``inv_0``, ``inv_1``, ``buf``, ``nand2_0``, ``nand2_1``,
+``nor2_0``, ``nor2_1``, ``aoi21``, ``oai21``, ``aoi22``, ``xor2`` and
+``tie``. The specification gives where the clusters lie (Spare cells and
+a metal-only change, Spare clusters).
+
+``spare_cells.txt`` lists the 468 spares of the base, one a line, with
+the instance name, the cell type and the place of the cell (x and y in
+um). ``spares_used.txt`` lists, in the same form, the 14 spares that the
+fix uses, in clusters 15, 16, 20 and 21. A later fix on the fix's layout
+may take any spare of the first list that is not in the second. A spare
+is free while every input is on its tie net and its output is open.
+
+``pdoa_changed_masks.txt`` compares the masks of the spare base and the
+fix. It gives each layer's shapes before and after, those found only
+before and only after, and whether the layer changed or was kept, then
+the count of base-layer components and the list of changed masks.
+
+Scan chains of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop is stitched into a chain of its own clock domain, so the
+chains hold 6,556 flops, eight of 546 and four of 547. A chain of odd
+length delivers the complement of its data at ``scan_out``:
+
+==============  ==============  ==========================  ===============
+chains          flops           lockup latches              ``scan_out``
+==============  ==============  ==========================  ===============
+1, 6, 8, 9      547 each        none                        inverted
+0, 2 to 5, 7    546 each        none                        not inverted
+10 and 11       546 each        two each                    not inverted
+==============  ==============  ==========================  ===============
+
+Regenerate the test patterns from the spare base's scan chain
+description. The fix uses two spare flops as its new registers but
+leaves every chain in the same order and polarity. Its logic differs from
+the base's, so generate its patterns from its own netlist and
+description.
+
+Clock insertion of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops' branches run up to 57.2 um from their leaves, and the
+latest ``core_clk`` sink is now ``spare_09_flop`` at a pin-channel mouth.
+The insertion of ``core_clk`` therefore ends later than in release 1.2.
+The fix changes no clock wire, and the clock-tree script measures the same
+figures on both layouts, over every register and SRAM clock pin:
+
+=======  ======================  ======================  ===================
+corner   ``core_clk`` (ps)       ``fab_clk`` (ps)        ``core_clk`` SRAMs
+=======  ======================  ======================  ===================
+SS       194.7 to 238.5          200.3 to 209.6          199.9 to 213.8
+TT       147.4 to 178.4          147.1 to 156.1          150.5 to 160.8
+FF       120.4 to 145.3          115.9 to 125.8          122.9 to 131.2
+=======  ======================  ======================  ===================

@@ -102,8 +102,10 @@ cycles).
 
 STATUS fields: [2:0] core state (0 IDLE, 1 ACCUMULATE, 2 DRAIN, 3 SEARCH,
 4 REFETCH, 5 PHASE, 6 RESULT); [3] ready; [4] shadows loaded; [5] overrun
-(count not zero); [15:8] overrun count; [25:16] peak tap of the last
-search; [28:26] sequence number of the last result. [31:29] read 0.
+(count not zero); [6] chain A clipped since enable and [7] chain B clipped
+since enable, read only, 0 after a core reset, in the metal-only change
+alone (below); [15:8] overrun count; [25:16] peak tap of the last search;
+[28:26] sequence number of the last result. [31:29] read 0.
 
 Clipping flags (status ECO)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,6 +138,46 @@ as they were. A core reset clears them, and a fabric reset alone does not
 change them.
 The result word, every other register and every port are the same as in
 release 1.0.
+
+Clipping since enable (metal-only change)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only change, the first fix on the spare base of release 1.3 and
+signed off as ``pdoa-metal-eco``, adds two more read-only STATUS fields.
+They keep a clip of each chain from one enable to the next, so firmware
+that reads STATUS less often than once a result still learns which chain
+clipped. Only the metal-only change has them. Release 1.0, the compact
+derivative, release 1.2 (the status ECO) and the spare base read 0 in
+[7:6].
+
+=====  ============================  ==========================================
+bit    field                         meaning
+=====  ============================  ==========================================
+6      chain A clipped since enable  a result formed since the last shadow
+                                     load or core reset loaded bit 29 with 1
+7      chain B clipped since enable  the same for chain B
+=====  ============================  ==========================================
+
+Both fields are 0 after a core reset. A field is set at the edge that
+forms a result, full or short, in whose preamble its chain clipped. This
+is the edge that loads [30:29] and the sequence number. Once set, a field
+stays set through later results, whether they clipped or not.
+
+Both fields are cleared by a core reset and at each shadow load, the edge
+that also clears the overrun count. The core loads its shadows each time
+the enable is set, and after a core reset ends with the enable set. A
+load and a result never fall in one cycle, because a result needs the
+shadows loaded, so a field is never set and cleared at the same edge. A
+preamble that is dropped (overrun) or aborted forms no result and leaves
+both fields as they were. A fabric reset alone does not change them, but
+it clears the enable, so they are cleared when you set it again.
+
+To clear the fields, clear the enable and set it again, as for the
+overrun count. Clearing the enable aborts a preamble or search in
+progress, which then gives no result (see Where requests meet).
+
+[31] still reads 0. The result word, every other register and every port
+are the same as in release 1.2.
 
 CIR address bits: [13] chain (0 A, 1 B), [12:3] tap, [2] component (0 I,
 1 Q). The read returns the 24-bit component sign-extended to 32 bits. A

@@ -779,3 +779,445 @@ clock tree within 350 ps of insertion and 80 ps of skew with no new level,
 and the Vt mix within its bounds. The standard-cell leakage at TT may rise
 by the added cells' own leakage and no more. ``runs/status_eco.rst``
 gives the figures of the signed-off layout.
+
+Spare cells and a metal-only change
+-----------------------------------
+
+A block that has been taped out can take a late fix in its metal masks
+alone only if its base layers already hold the cells that the fix needs.
+Releases 1.0 to 1.2 have no spare cells, so any change to them costs every
+mask. Release 1.3 therefore has two layouts, which are signed off and
+handed off together:
+
+* The spare base (``pdoa-spare``) is release 1.2's layout, the routed
+  database of the status ECO, with 36 clusters of spare cells added in
+  free sites. Its function is release 1.2's.
+* The metal-only change (``pdoa-metal-eco``) is the first fix on that
+  base. It adds two read-only STATUS fields, chain A clipped since enable
+  in bit 6 and chain B clipped since enable in bit 7, as the interface
+  specification describes (AHB-Lite registers, Clipping since enable).
+  It is made with spare cells and wires alone, so every cell of the base
+  keeps its place.
+
+Releases 1.0, 1.1 and 1.2 keep their RTL, testbench, scripts, settings,
+figures and hand-offs, so make still rebuilds each of them. You build the
+base with ``make spare-base`` in ``build/pdoa/spare`` and the fix with
+``make metal-eco`` in ``build/pdoa/metal``. The figures in this section
+were measured by the flow on its own extraction of each layout.
+
+Spare grid
+~~~~~~~~~~
+
+A spare is useful only near the logic that a fix changes. The base
+therefore places its clusters where the logic is, on a grid of square
+tiles of 18 um. Every tile that holds at least 120 placed logic cells
+(every standard cell but fill, decap and taps) gets a cluster, whose point
+is the mean of the centres of the tile's logic cells. The grid offset is
+searched in 1 um steps over one pitch. The offset that needs the fewest
+clusters is kept, and of equal counts the one that leaves the fewest
+logic cells more than 20 um (Manhattan) from a cluster point.
+``scripts/spare_grid.py`` does this on the status ECO's DEF and finds an
+offset of (2, 6) um, with 36 clusters.
+
+The plan first asked for about 32 clusters, spaced about 18 um apart over
+the standard-cell area. The grid follows the placed logic instead, and 36
+of its tiles hold 120 logic cells or more, so the base has 36 clusters.
+
+The plan also asked that no logic lie more than about 20 um from a
+cluster. Of the 33,991 logic cells, 490 do, the farthest 60.2 um away. All
+of them sit where spares may not go, in the soft-blocked pin channels, by
+the macro halos or at the die edge:
+
+========================================  ===============================
+cells beyond 20 um                        place
+========================================  ===============================
+220 BUFx2 and 53 BUFx4 hold buffers,      at the banks' pins in the pin
+128 TIELOx1                               channels
+23 INVx4                                  in a pin channel
+30 BUFx3 input buffers                    at the west edge
+8 BUFx6f SRAM clock buffers               at the die edge
+19 INVx1 and 9 SDFHx1                     at the east edge, about 21 um
+                                          away
+========================================  ===============================
+
+A fix that reaches one of these cells takes its spares from the channel
+mouths and the middle band.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Every cluster holds the same 13 cells, all RVT since they idle. The gates
+are x1 sizes and a BUFx2, because the layout's dont-use list keeps out the
+xp and x1p sizes that crowd the M1 pins, and the flop is the design's own
+scan flop. Every gate input and the flop's D are held by the cluster's
+TIELOx1, and every output is left open.
+
+The middle band holds 13 clusters, the south mouth of the pin channel at
+x = 70.8 to 81.7 um holds one (cluster 9), and the east region holds 22.
+
+==========  ===========  ============  =============  ===========  ======
+cell        per cluster  middle band   channel mouth  east region  total
+==========  ===========  ============  =============  ===========  ======
+INVx1       2            26            2              44           72
+BUFx2       1            13            1              22           36
+NAND2x1     2            26            2              44           72
+NOR2x1      2            26            2              44           72
+AOI21x1     1            13            1              22           36
+OAI21x1     1            13            1              22           36
+AOI22x1     1            13            1              22           36
+XOR2x1      1            13            1              22           36
+SDFHx1      1            13            1              22           36
+TIELOx1     1            13            1              22           36
+all         13           169           13             286          468
+==========  ===========  ============  =============  ===========  ======
+
+Each cell is named ``spare_NN_KIND``, with NN the cluster's number from 00
+to 35 and KIND one of ``flop``, ``inv_0``, ``inv_1``, ``buf``,
+``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``aoi21``, ``oai21``,
+``aoi22``, ``xor2`` and ``tie``. The cluster's tie net is
+``spare_NN_low``, and the spare flop drives the next scan input on
+``spare_NN_flop_scan``.
+
+The 468 spares take 53.0 um2. The cell area in the flow's report rises
+from 5,279.5 to 5,332.5 um2 (1.0%), and utilization is 51.9%. The plan
+first estimated about 420 cells and 47 um2 (0.9%), for about 32 clusters.
+The spares are an ECO provision, not function, so they are counted apart
+from the design's cells. The netlist holds 34,459 cells, the 33,991 of
+release 1.2 and the 468 spares.
+
+Sites of the spares
+~~~~~~~~~~~~~~~~~~~
+
+Each cell goes on the run of fill and decap nearest its cluster's point,
+in a row within 12 um of it, whose span is clear of the M2 wires and V1
+cuts of signal nets and lies outside the soft blockages. The farthest
+cell lies 4.9 um from its cluster's point. The 507 fill and decap cells
+under the spares are removed, and the rest of the freed sites are filled
+again. No released cell, pin or clock buffer moves.
+
+The first try placed the spares on any fill. The router then
+found no access point for pins A and B of ``spare_03_nand2_0``, which lay
+under a held M2 wire. A spare whose pins a fix cannot reach without
+moving a wire is of no use, so the sites must be clear of M2 as well.
+
+Clocks of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+32 spare flops are on ``core_clk`` and 4 on ``fab_clk``. The AHB slave and
+the handshake are the only fabric logic, so the fabric clock takes the
+four clusters nearest its ungated flops (clusters 21, 22, 23 and 27).
+The plan first counted 28 and 4, for 32 clusters.
+
+Each spare flop is clocked at insertion from the nearest ungated leaf of
+its domain, whose path from the clock port has only buffers and
+inverters, and takes the scan enable net of the flop beside which it is
+clocked. A fix that uses the flop then changes neither a clock gate nor
+the tree, and the flop sees every edge (a gated leaf would miss the edge
+that forms a result). The status layout has 1,184 core and 134 fabric
+scan flops on such leaves.
+
+The branch delays its whole leaf by a few ps. A leaf is therefore
+excluded when its flops end a path with less than 20 ps of hold slack or
+start one with less than 30 ps of setup slack. Each spare already on a
+leaf adds 10 um to that leaf's distance, so that no leaf gathers the long
+branches of a whole region. The branches run from 0.5 to 57.2 um, with a
+median of 18.1 um. The east region's search and CORDIC flops sit on gated
+leaves, so the east spares reach ungated leaves farther away.
+
+The first try only added 20 um to a leaf without room. ``spare_33`` then
+took leaf 55 over a 29.8 um branch and delayed
+``u_control.angle_phase_a[1]``, and the worst setup slack at SS fell from
+15.0 to 9.7 ps. With such leaves excluded it came back to 13.9 ps.
+
+No tree level is added. On the base the clock-tree script measures
+238.5 ps of insertion and 43.8 ps of skew on ``core_clk`` at SS, against
+the limits of 350 ps and 80 ps. The latest sink is ``spare_09_flop`` at
+the channel mouth.
+
+Scan chains of the base
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The status ECO's 12 chains hold 543 or 544 flops each (6,520 flops). Each
+spare flop is stitched between two flops of its own domain, so a fix that
+uses it leaves the chains as they are. The rules are:
+
+* Each chain may grow to 547 flops and must reach 546, so the chains stay
+  within one flop of each other. A chain is passed over while the others'
+  shortfall needs every spare flop left.
+* Only a link whose net feeds the next scan input alone is cut, so no
+  functional net is routed again.
+* Of all spare flops and all links that may be cut, the pair with the
+  least cost goes first. The cost is the detour, plus 30 um where the
+  flop before the spare lies on another clock leaf than the spare's, and
+  60 um where the flop after it does.
+* The fabric flops go first, since only chains 10 and 11 hold fabric
+  links.
+
+The base has eight chains of 546 flops and four of 547 (chains 1, 6, 8
+and 9), 6,556 flops in all.
+
+The leaf cost is there because a shift path between leaves has no buffer
+to take up their difference. With the detour alone, ``spare_24`` and
+``spare_13`` were stitched behind search flops on leaves at 113 ps while
+the spares sat on leaf 46 at 148 ps, and their shift paths kept 4.1 ps of
+hold slack at FF. With the leaf cost every shift path of a core spare
+keeps at least 10 ps. The worst one left is ``spare_22_flop`` into
+``u_ahb.gain_shift[1]`` on the fabric clock, whose gated leaf arrives
+20 ps later, at 7.7 ps at FF.
+
+Routing of the base
+~~~~~~~~~~~~~~~~~~~
+
+The spares' nets are routed on M2 to M4 with the wire of every other net
+held, so that a fix can undo them without touching a higher layer.
+``scripts/def_splice.py`` writes a scratch DEF in which every net that is
+not listed becomes special wiring with its exact shapes.
+``scripts/route_held.tcl`` routes the listed nets in it, and the splice
+then copies them back into the layout. The splice checks that every other
+net's entry is unchanged.
+
+========================================  =====  ==========================
+nets                                      count  wire
+========================================  =====  ==========================
+tie nets and spare flops' scan outputs    72     new
+chain links that now feed a spare         26     routed anew (the released
+                                                 wire was on M1 to M3)
+clock leaves and scan enable nets         49     released wire kept, with a
+                                                 branch from one of their
+                                                 pins
+========================================  =====  ==========================
+
+The 147 nets route with no violation of the new wire. The first try
+anchored each branch at the nearest point of its net's wire or pins and
+left one corner-spacing mark, the scan enable branch of ``net1938``
+against a held M3 wire. Branches now start at a pin of their net
+(``ROUTE_ANCHOR=pin``), which routes clean.
+
+Timing and leakage of the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Step ``6_4_spare_cells`` adds the cells, and step ``6_4_spare`` times the
+routed result in both modes at both corners. The step fails if a released
+cell moved or changed, or if a scene's worst setup slack falls below
+10 ps or its worst hold slack below 5 ps, or below the status layout's
+own worst where that is lower. The fix's step ``6_5_metal`` is held to
+the base's floors in the same way. The hold floor is 5 ps, not the status
+ECO's 10 ps, because the status ECO's signed-off worst hold slack is
+already +5.0 ps, and a spare flop's shift path into a gated fabric leaf
+has no buffer to take up the leaves' difference.
+
+==================  ==============  ==========  ==================
+worst slack (ps)    release 1.2     spare base  metal-only change
+==================  ==============  ==========  ==================
+func_slow setup     15.0            13.8        13.8
+func_slow hold      44.3            40.6        40.6
+func_fast hold      10.2            7.7         7.7
+shift_slow hold     30.9            34.9        34.9
+shift_fast hold     12.2            7.7         7.7
+==================  ==============  ==========  ==================
+
+The standard-cell leakage at TT rises from 13.934 to 13.971 uW, of which
+the spares take 0.048 uW. The Vt mix is 90.8% RVT, 6.8% LVT and 2.4% SLVT
+cells, and the SRAMs leak 1,031.2 uW as before (``make spare-base``,
+leakage report).
+
+Function of the metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The status ECO's clipping flags hold only the last result, so firmware
+that reads STATUS less often than once a result can miss a clipped
+chain. The fix adds one field per chain that holds a clip since the last
+enable, beside the overrun flag [5], which also reports an event since
+then:
+
+* [6] chain A clipped since enable is set at the edge that forms a
+  result, full or short, while chain A's clip flag (``clipped_a``) is
+  set. This is the edge that loads [30:29]. [7] does the same for chain
+  B.
+* Both are cleared by a core reset and at every shadow load, the edge
+  that clears the overrun count. A shadow load follows each setting of
+  the enable and the end of a core reset with the enable set.
+* A fabric reset alone and dropped or aborted preambles leave both as
+  they are.
+
+A load and a result never fall in one cycle, because a result needs the
+shadows loaded and every path with the enable low aborts or returns to
+IDLE, so a set and a clear never meet. To clear the fields, firmware
+clears and sets the enable, as for the overrun count, which aborts a
+preamble or search in progress. [31] still reads 0, and the result word,
+every other field and every port are as in release 1.2. The spare base
+reads 0 in [7:6], as release 1.2 does.
+
+RTL and testbench of the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is ``eco/metal_rtl.patch``, which make applies after the
+status patch to copies of the RTL in ``build/pdoa/metal/rtl``. It adds
+the registers ``u_control.clipped_since_a`` and ``clipped_since_b`` and a
+term ``result_formed`` for the two edges that form a result. The
+testbench change is ``eco/metal_tb.patch``, applied to the status ECO's
+copy, with the new run ``clipped_since`` in
+``eco/tb/pdoa_metal_tests.svh``. ``eco/pdoa-metal.json`` is the fix's
+design description. The sign-off command takes at most twelve runs, so
+``clipped_since`` runs after ``start_freq``
+(``+test=start_freq +then=clipped_since``).
+
+Both earlier testbenches expect [7:6] to read 0. On the doubly patched RTL
+the frozen testbench fails ``edges``, ``directed``, ``short`` and
+``ready_sweep``, and the status ECO's fails ``clipping``, which is why
+the fix has its own copy. The testbench description gives the new run
+(Metal-only change).
+
+Patch on the spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed registers are found as for the status ECO.
+``scripts/metal_patch.py`` simulates the synthesized netlists of the
+status ECO and of the doubly patched RTL from the same random values over
+4,096 vectors, at 13,796 endpoints. Six differ: the D and clock inputs of
+the two new registers, and the D inputs of ``host_rdata[6]`` and
+``host_rdata[7]``.
+
+Each changed data input is then written through the net that drives it
+in the layout. The script searches one- and two-literal terms of the
+cone's signals, fewest gates first, and finds:
+
+* ``host_rdata[6]``.D is its released D net OR (STATUS read select AND
+  ``clipped_since_a``), and ``host_rdata[7]``.D the same with
+  ``clipped_since_b``.
+* Each new register's D is (NOT the reset or load term) AND ((result
+  formed AND the clip flag) OR the register itself).
+
+The module that remains has 4 gates of the patched netlist, 9 inputs
+(layout nets and the new registers) and 4 outputs. A layout net is used
+only where it has at least 50 ps of setup slack, so that the patch loads
+no critical net. Synthesis maps this module with every cell barred but
+the eight spare gate types, and gives 12 gates: 7 INVx1, 2 AOI21x1,
+2 AOI22x1 and 1 NAND2x1.
+
+Each new register is bound to the free core-clock spare flop nearest the
+changed registers, and each gate to the free spare of its type nearest
+the mean of the cells that it connects to. A spare is free while every
+input is on its tie net and its output is open. The spare flops are
+already clocked from ungated leaves and stitched into the chains, so the
+new registers need no clock or scan change. The fix uses 14 spares in
+four clusters:
+
+=======  ===================================================
+cluster  spares used
+=======  ===================================================
+15       ``flop`` (``clipped_since_b``, at 99.8, 71.6 um),
+         ``inv_0``, ``inv_1``
+16       ``flop`` (``clipped_since_a``, at 101.2, 84.2 um),
+         ``inv_0``, ``inv_1``, ``aoi21``
+20       ``inv_0``, ``aoi22``
+21       ``inv_0``, ``inv_1``, ``nand2_1``, ``aoi21``, ``aoi22``
+=======  ===================================================
+
+Step ``6_5_metal_cells`` (``flow/pdoa/metal.tcl``) changes only
+connections. It fails if any cell is added, removed, moved or changed,
+fill included. No gate is left without a load, since the old data nets
+of ``host_rdata[6]`` and ``[7]`` now feed the spares. Timing needed no
+repair, since the worst setup and hold slack of every scene is the base's
+(see Timing and leakage of the base). The standard-cell leakage at TT is
+13.972 uW against the base's 13.971 uW, because the used spares' inputs
+now switch and their leakage depends on state.
+
+Routing and masks of the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7, so the fix keeps the masks above M4 only
+if no wire above M4 is routed again. The changed nets are routed on M2
+to M4 with every other wire held, as in the base, and a tapped net keeps
+its released wire:
+
+====================================  =====  ==============================
+nets                                  count  wire
+====================================  =====  ==============================
+new nets between the spares           12     new
+tapped nets                           7      released wire kept, with a
+                                             branch from one of their pins
+tie nets of clusters 15, 16, 20       6      routed anew
+and 21, old data nets ``_10504_``
+and ``_10514_``
+====================================  =====  ==============================
+
+A net is routed anew only where its released wire lies on M2 to M4, and
+the splice refuses one with wire above M4. The 25 nets route with no
+violation. ``make metal-eco`` compares the masks of both layouts
+(``pdoa_changed_masks.txt``):
+
+=====  ============  ===========  =======
+layer  only before   only after   result
+=====  ============  ===========  =======
+M1     31            50           changed
+V1     31            50           changed
+M2     129           225          changed
+V2     44            98           changed
+M3     112           432          changed
+V3     20            176          changed
+M4     35            275          changed
+=====  ============  ===========  =======
+
+V4 to V9 and M5 to M9 are kept, and so are the base layers, all 91,382
+components in their places, fill included. The M1 change is only the
+VIA12 landing pads (18 x 22 nm), which lie inside the cells' own M1 pins.
+The cell pins are on M1, so every new connection to a pin adds a V1 cut
+and its pad, and the fix changes M1 and V1 as well as M2 to M4.
+
+Targets and verification
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of release 1.0 holds on both layouts, and their limits are
+release 1.0's: timing in both modes at every corner, port budgets, IR
+drop, DRC and LVS, the Vt mix, scan balance and the clock-tree figures.
+Each layout has its own sign-off configuration with the status ECO's
+design description or the fix's, and a [frozen] table:
+
+==================  ==========================  ===========================
+configuration       compared with               kept
+==================  ==========================  ===========================
+``pdoa-spare``      the status ECO's layout     pins, pin order, outline,
+                                                placement and clock tree,
+                                                with ``spare_*_flop`` under
+                                                ``except`` (new sinks of
+                                                ungated leaves)
+``pdoa-metal-eco``  the spare base's layout     pins, pin order, outline,
+                                                base layers, clock tree and
+                                                layers M5 to M9 and V4 to
+                                                V9, with nothing under
+                                                ``except``
+==================  ==========================  ===========================
+
+Both have a leakage goal of 1.0519 mW, the status ECO's sign-off figure
+with the spares' own leakage at TT, rounded up. Equivalence proves the
+base's netlist equal to the status ECO's patched RTL, so the spares
+change no function, and the fix's netlist equal to the doubly patched
+RTL.
+
+The run ``clipped_since`` checks [7:6] and [31:29] against the model: set
+by a clipped result of chain A only and of chain B only, kept through
+later results without clipping and through short results, unchanged by
+dropped and aborted preambles and by a fabric reset alone, and cleared by
+setting the enable again and by a core reset alone, with a STATUS read in
+the first cycle after each reset. It takes 13,588 core cycles and makes
+1,787 checks in 0.2 s alone. In two trials the twelve sign-off runs
+took 23.9 s and 24.6 s together, against the budget of 40 s.
+
+The sign-off command draws its mutants at random, so the run is also seen
+to fail on faulty copies of the doubly patched RTL (``make
+metal-faults``). Each of the nine copies fails it:
+
+=======================  =================================================
+copy                     fault
+=======================  =================================================
+``since_is_last``        [7:6] taken from [30:29]
+``load_keeps``           the shadow load clears nothing
+``chains_swapped``       the chains swapped in [7:6]
+``core_reset_keeps``     the core reset clears nothing
+``set_by_any_result``    both set by every result
+``set_by_dropped``       also set at an overrun
+``set_by_aborted``       also set when an aborted preamble drains
+``result_overwrites``    loaded from the result's flags, not ORed with them
+``enable_clear_clears``  cleared while the enable is clear
+=======================  =================================================

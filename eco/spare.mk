@@ -91,7 +91,9 @@ SPARE_PITCH ?= 18
 SPARE_LEAST ?= 120
 SPARE_FABRIC ?= 4
 ROUTE_LAYERS ?= M2-M4
-ROUTE_ANCHOR ?= nearest
+# A branch starts at a pin of its net; anchors on the net's wire left a
+# spacing mark against a held wire in the spare base
+ROUTE_ANCHOR ?= pin
 
 .PHONY: spare-grid spare-base
 

@@ -91,6 +91,10 @@ SPARE_PITCH ?= 18
 SPARE_LEAST ?= 120
 SPARE_FABRIC ?= 4
 ROUTE_LAYERS ?= M2-M4
+# The spare flops' clock branches reach up to the tree's own layers, since
+# a branch of 55 um on M2 to M4 gave its pin 62 ps of slew at TT (limit 60)
+CLOCK_ROUTE_LAYERS ?= M2-M7
+CLOCK_TREE_LAYERS ?= M4-M7
 # A branch starts at a pin of its net; anchors on the net's wire left a
 # spacing mark against a held wire in the spare base
 ROUTE_ANCHOR ?= pin
@@ -127,7 +131,7 @@ $(SPARE_DIR)/6_4_spare_cells.odb: $(SPARE_DIR)/6_4_spare_cells.sha
 # branch.
 $(SPARE_DIR)/6_4_spare_routed.def: $(SPARE_DIR)/6_4_spare_cells.odb scripts/def_splice.py scripts/route_held.tcl
 	@echo "route: spare nets on $(ROUTE_LAYERS) with every other wire held"
-	@awk '{ print $$2, ($$1 == "branch" ? "branch" : "route") }' $(SPARE_DIR)/route_nets.txt > $(SPARE_DIR)/held_nets.txt
+	@awk '$$1 != "clock" { print $$2, ($$1 == "branch" ? "branch" : "route") }' $(SPARE_DIR)/route_nets.txt > $(SPARE_DIR)/held_nets.txt
 	@python3 scripts/def_splice.py hold --layout $(SPARE_DIR)/6_4_spare_cells.def --released $(STATUS_DEF) --lef $(LAYOUT_LEFS) \
 	  --nets $(SPARE_DIR)/held_nets.txt --layers $(ROUTE_LAYERS) --anchor $(ROUTE_ANCHOR) --out $(SPARE_DIR)/held.def --plan $(SPARE_DIR)/held_plan.json \
 	  > $(SPARE_DIR)/held.log 2>&1 || { tail -20 $(SPARE_DIR)/held.log; exit 1; }
@@ -136,9 +140,23 @@ $(SPARE_DIR)/6_4_spare_routed.def: $(SPARE_DIR)/6_4_spare_cells.odb scripts/def_
 	  > $(SPARE_DIR)/route_held.log 2>&1 || { tail -20 $(SPARE_DIR)/route_held.log; exit 1; }
 	@grep "^route-held:" $(SPARE_DIR)/route_held.log
 	@python3 scripts/def_splice.py splice --layout $(SPARE_DIR)/6_4_spare_cells.def --routed $(SPARE_DIR)/held_routed.def \
-	  --plan $(SPARE_DIR)/held_plan.json --lef $(LAYOUT_LEFS) --out $@.new > $(SPARE_DIR)/splice.log 2>&1 \
+	  --plan $(SPARE_DIR)/held_plan.json --lef $(LAYOUT_LEFS) --out $(SPARE_DIR)/6_4_spare_signal.def > $(SPARE_DIR)/splice.log 2>&1 \
 	  || { tail -20 $(SPARE_DIR)/splice.log; exit 1; }
-	@mv $@.new $@; grep -E "^def-splice: (wrote|PASS|FAIL)" $(SPARE_DIR)/splice.log
+	@grep -E "^def-splice: (wrote|PASS|FAIL)" $(SPARE_DIR)/splice.log
+	@echo "route: clock branches on $(CLOCK_ROUTE_LAYERS) with every other wire held"
+	@awk '$$1 == "clock" { print $$2, "branch" }' $(SPARE_DIR)/route_nets.txt > $(SPARE_DIR)/held_clock_nets.txt
+	@python3 scripts/def_splice.py hold --layout $(SPARE_DIR)/6_4_spare_signal.def --released $(STATUS_DEF) --lef $(LAYOUT_LEFS) \
+	  --nets $(SPARE_DIR)/held_clock_nets.txt --layers $(CLOCK_ROUTE_LAYERS) --anchor $(ROUTE_ANCHOR) --out $(SPARE_DIR)/held_clock.def \
+	  --plan $(SPARE_DIR)/held_clock_plan.json > $(SPARE_DIR)/held_clock.log 2>&1 || { tail -20 $(SPARE_DIR)/held_clock.log; exit 1; }
+	@FLOW_SETUP=$(BASE_SETUP) HELD_DEF=$(SPARE_DIR)/held_clock.def HELD_OUT=$(SPARE_DIR)/held_clock_routed.def \
+	  HELD_LAYERS=$(CLOCK_ROUTE_LAYERS) HELD_CLOCK_LAYERS=$(CLOCK_TREE_LAYERS) \
+	  HELD_THREADS=$(FLOW_THREADS) $(PNR_TOOL) -threads $(FLOW_THREADS) -no_splash -exit scripts/route_held.tcl \
+	  > $(SPARE_DIR)/route_held_clock.log 2>&1 || { tail -20 $(SPARE_DIR)/route_held_clock.log; exit 1; }
+	@grep "^route-held:" $(SPARE_DIR)/route_held_clock.log
+	@python3 scripts/def_splice.py splice --layout $(SPARE_DIR)/6_4_spare_signal.def --routed $(SPARE_DIR)/held_clock_routed.def \
+	  --plan $(SPARE_DIR)/held_clock_plan.json --lef $(LAYOUT_LEFS) --out $@.new > $(SPARE_DIR)/splice_clock.log 2>&1 \
+	  || { tail -20 $(SPARE_DIR)/splice_clock.log; exit 1; }
+	@mv $@.new $@; grep -E "^def-splice: (wrote|PASS|FAIL)" $(SPARE_DIR)/splice_clock.log
 
 # Time the spare base and write its netlist
 $(SPARE_DIR)/6_4_spare.odb: $(SPARE_DIR)/6_4_spare_routed.def

@@ -29,8 +29,10 @@ if {![llength $routed_nets]} {
 }
 
 # Keep the new wire within the layers
+# A clock branch may take layers of its own, the tree's, where a long
+# branch on the lower metals would slow the leaf's edge too much.
 set signal_layers $held_layers
-set clock_layers $held_layers
+set clock_layers [expr {[info exists ::env(HELD_CLOCK_LAYERS)] ? $::env(HELD_CLOCK_LAYERS) : $held_layers}]
 flow_routing_layers
 lassign [split $held_layers -] bottom_layer top_layer
 

@@ -176,9 +176,9 @@ if {$flow_part eq "cells"} {
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm SE] connect $enable_net
     dict incr leaf_taken [$clock_net getName]
-    foreach net [list $clock_net $enable_net] {
+    foreach net [list $clock_net $enable_net] mode {clock branch} {
       if {![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] branch
+        dict set touched [$net getName] $mode
       }
     }
     puts [format "flow: %s %s (%s) clocked from the leaf %s of %s, %.1f um away, nearest ungated flop %.1f um" \

@@ -67,6 +67,40 @@ pdoa-eco,setup_slack_ns,0.020134
 pdoa-eco,synth_cells,30125
 pdoa-eco,timed_endpoints,27120
 pdoa-eco,wire_length_um,180734
+pdoa-metal-eco,bench_lanes,4
+pdoa-metal-eco,bench_latency_cycles,302
+pdoa-metal-eco,bench_samples_per_cycle,1
+pdoa-metal-eco,cell_area_um2,5332.52
+pdoa-metal-eco,core_area_um2,21253.2
+pdoa-metal-eco,die_area_um2,22539.3
+pdoa-metal-eco,excepted_endpoints,1296
+pdoa-metal-eco,exceptions,10
+pdoa-metal-eco,hold_slack_ns,0.005281
+pdoa-metal-eco,max_delays_ns,1
+pdoa-metal-eco,period_ns,1
+pdoa-metal-eco,power_mw,34.2636
+pdoa-metal-eco,result_latency_margin,-34
+pdoa-metal-eco,setup_slack_ns,0.020049
+pdoa-metal-eco,synth_cells,30147
+pdoa-metal-eco,timed_endpoints,27220
+pdoa-metal-eco,wire_length_um,184450
+pdoa-spare,bench_lanes,4
+pdoa-spare,bench_latency_cycles,302
+pdoa-spare,bench_samples_per_cycle,1
+pdoa-spare,cell_area_um2,5332.52
+pdoa-spare,core_area_um2,21253.2
+pdoa-spare,die_area_um2,22539.3
+pdoa-spare,excepted_endpoints,1296
+pdoa-spare,exceptions,10
+pdoa-spare,hold_slack_ns,0.006279
+pdoa-spare,max_delays_ns,1
+pdoa-spare,period_ns,1
+pdoa-spare,power_mw,34.263
+pdoa-spare,result_latency_margin,-34
+pdoa-spare,setup_slack_ns,0.020081
+pdoa-spare,synth_cells,30399
+pdoa-spare,timed_endpoints,27216
+pdoa-spare,wire_length_um,184059
 pdoa-status-eco,bench_lanes,4
 pdoa-status-eco,bench_latency_cycles,302
 pdoa-status-eco,bench_samples_per_cycle,1

@@ -104,6 +104,20 @@ run  change                          stage reached   setup SS  TNS        hold F
 30   release 1.2: the status ECO,    sign-off        +20.1     0          +9.8 func,      0         0      5,279.5 um2, 51.7%
      and the three hand-offs                                              +5.0 shift
                                                                           (sign-off)
+31   spare base: 36 clusters on the  held route      n/a       n/a        n/a             0         n/a    5,332.5 um2, 51.9%
+     nearest fill                    (refused)
+32   spare sites clear of M2 and V1  held route      n/a       n/a        n/a             0         1      5,332.5 um2, 51.9%
+33   spare branches from pins        routed          +9.7      0          +4.1 (flow)     0         0      5,332.5 um2, 51.9%
+                                                     (flow)
+34   spare leaves with room, links   routed          +13.8     0          +7.7 (flow)     0         0      5,332.5 um2, 51.9%
+     costed by clock leaf                            (flow)
+35   metal-only change on run 34     routed          +13.8     0          +7.7 (flow)     0         0      5,332.5 um2, 51.9%
+                                                     (flow)
+36   first sign-off of runs 34, 35   sign-off        n/a       n/a        n/a             0         0      5,332.5 um2, 51.9%
+                                     (stopped at
+                                     clock slew)
+37   spare clock branches on M2 to   routed          +11.8     0          +7.7 (flow)     0         0      5,332.5 um2, 51.9%
+     M7; the fix on it                               (flow)
 ===  ==============================  ==============  ========  =========  ==============  ========  =====  ==================
 
 The records of the decisive runs are ``bank_pin_access.rst`` (runs 1 to
@@ -113,5 +127,6 @@ rebuilt from an empty build folder), ``leakage_eco.rst`` (run 6),
 ``tracker_rework.rst`` (runs 7 to 9), ``ir_feed_points.rst`` (run 10),
 ``release_1_0.rst`` (runs 11 to 14), ``compact.rst`` (runs 15 to 17, the
 compact derivative), ``release_1_1.rst`` (runs 18 to 21),
-``status_eco.rst`` (runs 22 to 25, the status ECO) and
-``release_1_2.rst`` (runs 26 to 30).
+``status_eco.rst`` (runs 22 to 25, the status ECO),
+``release_1_2.rst`` (runs 26 to 30) and ``spare_metal.rst`` (runs 31 to
+37, the spare base and the metal-only change).

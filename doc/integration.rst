@@ -547,12 +547,13 @@ The spare flops' branches run up to 57.2 um from their leaves, and the
 latest ``core_clk`` sink is now ``spare_09_flop`` at a pin-channel mouth.
 The insertion of ``core_clk`` therefore ends later than in release 1.2.
 The fix changes no clock wire, and the clock-tree script measures the same
-figures on both layouts, over every register and SRAM clock pin:
+figures on both layouts, over every register and SRAM clock pin (record
+run on 20f2b40):
 
 =======  ======================  ======================  ===================
 corner   ``core_clk`` (ps)       ``fab_clk`` (ps)        ``core_clk`` SRAMs
 =======  ======================  ======================  ===================
-SS       194.7 to 238.5          200.3 to 209.6          199.9 to 213.8
-TT       147.4 to 178.4          147.1 to 156.1          150.5 to 160.8
-FF       120.4 to 145.3          115.9 to 125.8          122.9 to 131.2
+SS       194.7 to 236.1          200.3 to 209.6          199.9 to 213.7
+TT       147.4 to 176.4          147.1 to 156.1          150.5 to 160.8
+FF       120.4 to 143.4          115.9 to 125.8          122.9 to 131.2
 =======  ======================  ======================  ===================

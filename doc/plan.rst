@@ -929,10 +929,13 @@ took leaf 55 over a 29.8 um branch and delayed
 ``u_control.angle_phase_a[1]``, and the worst setup slack at SS fell from
 15.0 to 9.7 ps. With such leaves excluded it came back to 13.9 ps.
 
-No tree level is added. On the base the clock-tree script measures
-238.5 ps of insertion and 43.8 ps of skew on ``core_clk`` at SS, against
-the limits of 350 ps and 80 ps. The latest sink is ``spare_09_flop`` at
-the channel mouth.
+No tree level is added. A branch of up to 57 um on M2 to M4 gave its
+spare flop 62.2 ps of clock slew at TT, against the limit of 60 ps, so the
+clock branches are routed in a second pass with the tree's own layers
+(below). On the base the clock-tree script then measures 236.1 ps of
+insertion and 41.4 ps of skew on ``core_clk`` at SS, against the limits
+of 350 ps and 80 ps. The latest sink is ``spare_09_flop`` at the channel
+mouth.
 
 Scan chains of the base
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -968,8 +971,11 @@ keeps at least 10 ps. The worst one left is ``spare_22_flop`` into
 Routing of the base
 ~~~~~~~~~~~~~~~~~~~
 
-The spares' nets are routed on M2 to M4 with the wire of every other net
-held, so that a fix can undo them without touching a higher layer.
+The spares' tie nets, scan links and scan-enable branches are routed on
+M2 to M4 with the wire of every other net held, so that a fix can undo
+them without touching a higher layer. The clock branches follow in a
+second pass on M2 to M7, with the tree's layers (M4 to M7) for clock nets,
+since a fix never undoes a spare flop's clock.
 ``scripts/def_splice.py`` writes a scratch DEF in which every net that is
 not listed becomes special wiring with its exact shapes.
 ``scripts/route_held.tcl`` routes the listed nets in it, and the splice
@@ -982,9 +988,11 @@ nets                                      count  wire
 tie nets and spare flops' scan outputs    72     new
 chain links that now feed a spare         26     routed anew (the released
                                                  wire was on M1 to M3)
-clock leaves and scan enable nets         49     released wire kept, with a
+scan enable nets                          27     released wire kept, with a
                                                  branch from one of their
                                                  pins
+clock leaves                              22     the same, in the second
+                                                 pass, on M2 to M7
 ========================================  =====  ==========================
 
 The 147 nets route with no violation of the new wire. The first try
@@ -1009,12 +1017,16 @@ has no buffer to take up the leaves' difference.
 ==================  ==============  ==========  ==================
 worst slack (ps)    release 1.2     spare base  metal-only change
 ==================  ==============  ==========  ==================
-func_slow setup     15.0            13.8        13.8
+func_slow setup     15.0            11.8        11.8
 func_slow hold      44.3            40.6        40.6
 func_fast hold      10.2            7.7         7.7
-shift_slow hold     30.9            34.9        34.9
+shift_slow hold     30.9            34.6        34.6
 shift_fast hold     12.2            7.7         7.7
 ==================  ==============  ==========  ==================
+
+These are the flow's own figures. The sign-off command read setup slack
+of +20.1 ps (base) and +20.0 ps (fix) at SS and hold slack of +6.3 ps and
++5.3 ps.
 
 The standard-cell leakage at TT rises from 13.934 to 13.971 uW, of which
 the spares take 0.048 uW. The Vt mix is 90.8% RVT, 6.8% LVT and 2.4% SLVT

@@ -185,3 +185,25 @@ scan chains                543 or 544 flops     546 or 547 flops     546 or 547 
 The figures went to ``signoff.csv``. The latest clock sink at SS is
 ``spare_09_flop`` at the end of its branch. The record of the status ECO
 is release 1.2's.
+
+Worst slack of the record run in each mode and corner, from the sign-off
+command's slack check (ps; register paths, setup then hold):
+
+=============  ==================  ==================
+scene          spare base          metal-only change
+=============  ==================  ==================
+func, SS       +20.1 / +41.0       +20.0 / +41.0
+func, TT       +219.9 / +21.4      +219.0 / +21.4
+func, FF       +286.6 / +7.8       +286.3 / +7.8
+shift, SS      +4815.6 / +18.2     +4815.6 / +18.7
+shift, TT      +4871.7 / +10.5     +4871.7 / +11.2
+shift, FF      +4893.4 / +6.3      +4893.4 / +5.3
+=============  ==================  ==================
+
+The worst functional hold, at every corner, is the fabric spare flop's
+shift link ``spare_22_flop`` to ``u_ahb.gain_shift[1]`` (timed in
+functional mode too, since ``scan_en`` is a port); the worst shift hold is
+release 1.0's path from ``scan_in[9]`` to ``u_control.host_rdata[29]``.
+The [frozen] figures were 468 cells added, 0 removed, resized or moved
+and 147 nets rerouted for the base, and 0 cells added, removed, resized or
+moved and 25 nets rerouted for the fix.

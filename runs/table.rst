@@ -118,6 +118,10 @@ run  change                          stage reached   setup SS  TNS        hold F
                                      clock slew)
 37   spare clock branches on M2 to   routed          +11.8     0          +7.7 (flow)     0         0      5,332.5 um2, 51.9%
      M7; the fix on it                               (flow)
+38   release 1.3: the spare base     sign-off        +20.1     0          +7.8 func,      0         0      5,332.5 um2, 51.9%
+     and the fix (record run on                      / +20.0              +6.3 / +5.3
+     20f2b40 repeated), and the                                           shift
+     five hand-offs                                                       (sign-off)
 ===  ==============================  ==============  ========  =========  ==============  ========  =====  ==================
 
 The records of the decisive runs are ``bank_pin_access.rst`` (runs 1 to
@@ -128,5 +132,6 @@ rebuilt from an empty build folder), ``leakage_eco.rst`` (run 6),
 ``release_1_0.rst`` (runs 11 to 14), ``compact.rst`` (runs 15 to 17, the
 compact derivative), ``release_1_1.rst`` (runs 18 to 21),
 ``status_eco.rst`` (runs 22 to 25, the status ECO),
-``release_1_2.rst`` (runs 26 to 30) and ``spare_metal.rst`` (runs 31 to
-37, the spare base and the metal-only change).
+``release_1_2.rst`` (runs 26 to 30), ``spare_metal.rst`` (runs 31 to
+37, the spare base and the metal-only change) and ``release_1_3.rst``
+(run 38).

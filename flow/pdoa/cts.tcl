@@ -14,9 +14,22 @@ if {$flow_part eq "tree"} {
   # The tree builder would put the eight banks on a macro tree of their own,
   # clocked well before the registers. They are hung on the register tree
   # once it stands.
+  # Where each macro has a clock gate of its own (macro_gate_master in the
+  # settings), the gate's clock input comes off instead, and the gate keeps
+  # driving its macro's pin.
   set srams [flow_instances_of $macro_master]
+  set macro_gates {}
   foreach inst $srams {
-    [$inst findITerm clk] disconnect
+    if {[info exists macro_gate_master]} {
+      set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+      if {[[$gate getMaster] getName] ne $macro_gate_master} {
+        error "cts: [$inst getName] is clocked by [$gate getName], not by a $macro_gate_master"
+      }
+      [$gate findITerm CLK] disconnect
+      dict set macro_gates $inst $gate
+    } else {
+      [$inst findITerm clk] disconnect
+    }
   }
 
   # Build the trunk of core_clk
@@ -83,10 +96,12 @@ if {$flow_part eq "tree"} {
   # arrival at the registers. The pins lie at the far ends of the bank
   # rows, so the lowest level of the tree would clock the banks late.
   set leaves {}
+  set tree_buffers {}
   foreach inst [$block_db getInsts] {
     if {![string match clkbuf_*_$tree_root [$inst getName]]} {
       continue
     }
+    lappend tree_buffers $inst
     set output [[$inst findITerm Y] getNet]
     foreach iterm [$output getITerms] {
       set load [[[$iterm getInst] getMaster] getName]
@@ -106,6 +121,31 @@ if {$flow_part eq "tree"} {
   puts [format "cts: registers of core_clk clocked at %.1f ps on average" $target]
 
   set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set gate_feeds {}
+  set gate_starts {}
+  set gate_reach {}
+  set sum_base {}
+  if {[dict size $macro_gates]} {
+    # The far banks' gates hang on the tree's upper nets with long wires,
+    # and one net may feed several, so the buffers of the tree's first
+    # three levels take the strongest size of the tree's cells: with two
+    # of them at BUFx6f, the search below found no assignment that left
+    # two far banks less than 29 ps late
+    set upsized 0
+    foreach other $tree_buffers {
+      if {[regexp {^clkbuf_[012]_} [$other getName]] && [[$other getMaster] getName] ne [lindex $clock_cells end]} {
+        $other swapMaster [[ord::get_db] findMaster [lindex $clock_cells end]]
+        incr upsized
+      }
+    }
+    puts "cts: $upsized buffers of the tree's first three levels take [lindex $clock_cells end]"
+    estimate_parasitics -placement
+    foreach inst $srams {
+      set loop_pins [get_pins [regsub {\.g_bank.*$} [$inst getName] {}].sum_*/CLK]
+      dict set sum_base $inst [expr {[tcl::mathop::+ {*}[lmap loop_pin $loop_pins {get_property $loop_pin arrival_max_rise}]] \
+        / [llength $loop_pins]}]
+    }
+  }
   foreach inst $srams {
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
@@ -119,11 +159,19 @@ if {$flow_part eq "tree"} {
       }
     }
     set index [lsearch $srams $inst]
-    set buffer [odb::dbInst_create $block_db $master clock_sram_$index]
-    set output [odb::dbNet_create $block_db clock_sram_net_$index]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    $pin connect $output
+    if {[dict exists $macro_gates $inst]} {
+      # The macro's gate takes the buffer's place beside the pin
+      set buffer [dict get $macro_gates $inst]
+      set input [$buffer findITerm CLK]
+      [[$buffer findITerm GCLK] getNet] setSigType CLOCK
+    } else {
+      set buffer [odb::dbInst_create $block_db $master clock_sram_$index]
+      set input [$buffer findITerm A]
+      set output [odb::dbNet_create $block_db clock_sram_net_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm Y] connect $output
+      $pin connect $output
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 
@@ -138,20 +186,213 @@ if {$flow_part eq "tree"} {
       }
     }
 
-    # Time the bank on each and keep the nearest to the registers
+    # A macro's gate hangs on the input or output net of one of the tree's
+    # buffers: those within 100 um of its pin and those above its nearest
+    # leaf. It sits beside that buffer, where the net sees only a short
+    # stub and the gate's strong output drives the wire to the pin, beside
+    # the pin, where the tree drives the long wire, or a quarter, half or
+    # three quarters of the way to the pin, where each drives a part of
+    # it. It starts beside the nearest leaf buffer, on its input; the
+    # passes below choose among the rest.
+    if {[dict exists $macro_gates $inst]} {
+      set near [list $nearest]
+      foreach feed $feeds {
+        set driver [[$feed getFirstOutput] getInst]
+        if {[string match clkbuf_* [$driver getName]] && $driver ni $near} {
+          lappend near $driver
+        }
+      }
+      foreach other $tree_buffers {
+        lassign [$other getLocation] other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) <= [flow_dbu 100.0] && $other ni $near} {
+          lappend near $other
+        }
+      }
+      set candidates {}
+      foreach other $near {
+        lassign [$other getLocation] other_x other_y
+        foreach terminal {A Y} {
+          foreach share {0.0 0.25 0.5 0.75 1.0} {
+            set spot [list [expr {round($other_x + $share * ($x - $other_x))}] [expr {round($other_y + $share * ($y - $other_y))}]]
+            lappend candidates [list [[$other findITerm $terminal] getNet] $spot]
+          }
+        }
+      }
+      dict set gate_feeds $inst [lsort -unique $candidates]
+      dict set gate_starts $inst [list [[$nearest findITerm A] getNet] [$nearest getLocation]]
+      dict set gate_reach $inst $best
+      $input connect [[$nearest findITerm A] getNet]
+      $buffer setLocation {*}[$nearest getLocation]
+      continue
+    }
     set chosen ""
     foreach feed $feeds {
-      [$buffer findITerm A] connect $feed
+      $input connect $feed
       estimate_parasitics -placement
       set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
       if {$chosen eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
         set chosen $feed
         set best_arrival $arrival
       }
-      [$buffer findITerm A] disconnect
+      $input disconnect
     }
-    [$buffer findITerm A] connect $chosen
+    $input connect $chosen
     puts [format "cts: %s clocked by %s from %s at %.1f ps" [$inst getName] [$buffer getName] [$chosen getName] $best_arrival]
+  }
+
+  # Choose each macro gate's feed and place with all the others in place
+  # A gate beside its pin on an upper net loads that net's buffer with a
+  # long wire and slows every branch below it, other banks' gates and the
+  # sum registers included: chosen one at a time, the first bank was
+  # clocked 47 ps after its sum registers once the later ones had loaded
+  # its feed. An assignment is judged by its lateness: a bank is late by
+  # what its edge passes its mark, its sum registers' mean arrival on the
+  # tree without gates less a margin for the estimate, and a chain by what
+  # its sum registers' mean arrival passes that arrival. A slew at the
+  # macro's pin over 50 ps at SS counts as lateness too (a gate 75 um from
+  # its pin gave 66 ps at TT, over the clock slew limit of 60 ps), and so
+  # does an edge more than 30 ps before the mark (one widened the skew at
+  # SS to 77.5 ps, near its limit of 80). Each gate's candidates are ranked
+  # alone, nearest its mark first, and a depth-first search over the best
+  # six of each keeps the first assignment with no lateness, or the least
+  # late within its trial limit.
+  if {[dict size $gate_feeds]} {
+    proc sum_arrival {inst} {
+      set loop_pins [get_pins [regsub {\.g_bank.*$} [$inst getName] {}].sum_*/CLK]
+      expr {[tcl::mathop::+ {*}[lmap loop_pin $loop_pins {get_property $loop_pin arrival_max_rise}]] / [llength $loop_pins]}
+    }
+    # Lateness of the gates named, with every chain's sum registers
+    proc gate_lateness {gate_feeds marks {counted ""}} {
+      estimate_parasitics -placement
+      set late 0.0
+      set arrivals {}
+      dict for {inst feeds} $gate_feeds {
+        set pin [get_pins [$inst getName]/clk]
+        set arrival [get_property $pin arrival_max_rise]
+        set late [expr {$late + max(0.0, [sum_arrival $inst] - [dict get $marks $inst] - $::gate_margin) / 4}]
+        if {$counted eq "" || $inst in $counted} {
+          set late [expr {$late + max(0.0, $arrival - [dict get $marks $inst]) \
+            + max(0.0, [dict get $marks $inst] - $::gate_early - $arrival) \
+            + max(0.0, [get_property $pin slew_max_rise] - $::gate_slew)}]
+        }
+        dict set arrivals $inst $arrival
+      }
+      list $late $arrivals
+    }
+    set ::gate_margin 5.0
+    set ::gate_slew 50.0
+    set ::gate_early 30.0
+    set ::gate_choices 6
+    set ::gate_trial_limit 3000
+    set marks {}
+    dict for {inst feeds} $gate_feeds {
+      dict set marks $inst [expr {[dict get $sum_base $inst] - $::gate_margin}]
+    }
+    proc gate_apply {assignment} {
+      global macro_gates
+      dict for {inst candidate} $assignment {
+        set gate [dict get $macro_gates $inst]
+        set input [$gate findITerm CLK]
+        $input disconnect
+        $input connect [lindex $candidate 0]
+        $gate setLocation {*}[lindex $candidate 1]
+      }
+    }
+
+    # Rank each gate's candidates alone, the others at their starts
+    set start {}
+    dict for {inst feeds} $gate_feeds {
+      dict set start $inst [dict get $gate_starts $inst]
+    }
+    gate_apply $start
+    set ranked {}
+    dict for {inst feeds} $gate_feeds {
+      set keyed {}
+      foreach candidate $feeds {
+        gate_apply [dict create $inst $candidate]
+        lassign [gate_lateness $gate_feeds $marks [list $inst]] late arrivals
+        lappend keyed [list [expr {1000.0 * $late + abs([dict get $marks $inst] - [dict get $arrivals $inst])}] $candidate]
+      }
+      gate_apply [dict create $inst [dict get $start $inst]]
+      dict set ranked $inst [lmap entry [lrange [lsort -real -index 0 $keyed] 0 [expr {$::gate_choices - 1}]] {lindex $entry 1}]
+    }
+
+    # Search depth first over those, the bank farthest from a leaf first
+    # The search assigns one gate a level, counts the lateness of the
+    # gates assigned so far and of every chain, drops a branch as soon as
+    # it is no better than the best whole assignment, and stops at the
+    # first assignment under half a picosecond of lateness or after its
+    # trial limit.
+    set order [lmap pair [lsort -real -decreasing -index 1 [lmap inst [dict keys $gate_feeds] \
+      {list $inst [dict get $gate_reach $inst]}]] {lindex $pair 0}]
+    set ::gate_best [list 1e30 {}]
+    set ::gate_trials 0
+    proc gate_search {order level assignment gate_feeds marks ranked} {
+      if {$::gate_trials >= $::gate_trial_limit || [lindex $::gate_best 0] < 0.5} {
+        return
+      }
+      set inst [lindex $order $level]
+      foreach candidate [dict get $ranked $inst] {
+        if {$::gate_trials >= $::gate_trial_limit || [lindex $::gate_best 0] < 0.5} {
+          return
+        }
+        gate_apply [dict create $inst $candidate]
+        incr ::gate_trials
+        set placed [dict merge $assignment [dict create $inst $candidate]]
+        lassign [gate_lateness $gate_feeds $marks [dict keys $placed]] late arrivals
+        if {$late >= [lindex $::gate_best 0] - 0.01} {
+          continue
+        }
+        if {$level == [llength $order] - 1} {
+          set ::gate_best [list $late $placed]
+        } else {
+          gate_search $order [expr {$level + 1}] $placed $gate_feeds $marks $ranked
+        }
+      }
+      gate_apply [dict create $inst [dict get $::gate_start $inst]]
+    }
+    set ::gate_start $start
+    gate_search $order 0 {} $gate_feeds $marks $ranked
+    gate_apply [lindex $::gate_best 1]
+    lassign [gate_lateness $gate_feeds $marks] late arrivals
+    puts [format "cts: macro gates settled in %d trials, %.1f ps late in all" $::gate_trials $late]
+
+    # A tree buffer that drives gates' wires may take a stronger size of
+    # the tree's cells, where that lessens the lateness
+    set feed_drivers {}
+    dict for {inst feeds} $gate_feeds {
+      set driver [[[[dict get $macro_gates $inst] findITerm CLK] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [[$driver getInst] getName] ni [lmap one $feed_drivers {$one getName}]} {
+        lappend feed_drivers [$driver getInst]
+      }
+    }
+    foreach driver $feed_drivers {
+      set original [[$driver getMaster] getName]
+      set chosen $original
+      set best_key $late
+      foreach size [lrange $clock_cells [expr {[lsearch $clock_cells $original] + 1}] end] {
+        $driver swapMaster [[ord::get_db] findMaster $size]
+        lassign [gate_lateness $gate_feeds $marks] size_late size_arrivals
+        if {$size_late < $best_key - 0.01} {
+          set chosen $size
+          set best_key $size_late
+        }
+      }
+      $driver swapMaster [[ord::get_db] findMaster $chosen]
+      lassign [gate_lateness $gate_feeds $marks] late arrivals
+      if {$chosen ne $original} {
+        puts [format "cts: %s from %s to %s, %.1f ps late in all" [$driver getName] $original $chosen $late]
+      }
+    }
+
+    dict for {inst feeds} $gate_feeds {
+      set gate [dict get $macro_gates $inst]
+      lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+      lassign [$gate getLocation] gate_x gate_y
+      puts [format "cts: %s clocked by %s %.1f um from its pin, from %s at %.1f ps, its sum registers at %.1f ps (%.1f ps without gates)" \
+        [$inst getName] [$gate getName] [flow_um [expr {abs($gate_x - $pin_x) + abs($gate_y - $pin_y)}]] \
+        [[[$gate findITerm CLK] getNet] getName] [dict get $arrivals $inst] [sum_arrival $inst] [dict get $sum_base $inst]]
+    }
   }
 
   # Delay the fabric tree to the core tree's arrival

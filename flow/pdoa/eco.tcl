@@ -34,6 +34,28 @@ foreach scene $scenes {
     [dict get $floors $scene max] [dict get $floors $scene min]]
 }
 
+# Hold the macros' own paths to floors of their own where the settings
+# name them: setup of the paths that leave a macro's clock pin (the read
+# half of the read-modify-write loop) and hold of the paths into a
+# macro's write data, each no lower than its floor or than its slack
+# before the swap where that is lower already
+set macro_floors {}
+if {[info exists macro_setup_floor]} {
+  set macros [get_cells -filter "ref_name==$macro_master"]
+  set macro_from [get_pins -of_objects $macros -filter "name==clk"]
+  set macro_to [get_pins -of_objects $macros -filter "name=~wd_in*"]
+  proc eco_macro_worst {scene side} {
+    global macro_from macro_to
+    set ends [expr {$side eq "max" ? [list -from $macro_from] : [list -to $macro_to]}]
+    set path [lindex [find_timing_paths -path_delay $side -scenes $scene {*}$ends -sort_by_slack -group_path_count 1] 0]
+    expr {$path eq "" ? 1e30 : [get_property $path slack]}
+  }
+  dict set macro_floors func_slow max [expr {min($macro_setup_floor, [eco_macro_worst func_slow max])}]
+  dict set macro_floors func_fast min [expr {min($macro_hold_floor, [eco_macro_worst func_fast min])}]
+  puts [format "flow: %s macro read setup floor %.1f at func_slow, write data hold floor %.1f at func_fast" $flow_step \
+    [dict get $macro_floors func_slow max] [dict get $macro_floors func_fast min]]
+}
+
 # Collect the cells that may move to a higher threshold
 # Every cell that drives a clock keeps its flavor: the tree's buffers, the
 # fabric delay buffers, the SRAM clock buffers and the clock gates. The
@@ -89,6 +111,14 @@ proc eco_failing_paths {} {
   dict for {scene sides} $floors {
     dict for {side floor} $sides {
       lappend paths {*}[find_timing_paths -path_delay $side -scenes $scene -slack_max [expr {$floor - 0.01}] \
+        -group_path_count 100000 -endpoint_path_count 1]
+    }
+  }
+  global macro_floors macro_from macro_to
+  dict for {scene sides} $macro_floors {
+    dict for {side floor} $sides {
+      set ends [expr {$side eq "max" ? [list -from $macro_from] : [list -to $macro_to]}]
+      lappend paths {*}[find_timing_paths -path_delay $side -scenes $scene {*}$ends -slack_max [expr {$floor - 0.01}] \
         -group_path_count 100000 -endpoint_path_count 1]
     }
   }
@@ -251,6 +281,16 @@ foreach scene $scenes {
     set worst [eco_worst $scene $side]
     if {$worst < [dict get $floors $scene $side] - 0.01} {
       puts [format "flow: %s %s %s slack %.1f below its floor" $flow_step $scene $side $worst]
+      incr failed
+    }
+  }
+}
+dict for {scene sides} $macro_floors {
+  dict for {side floor} $sides {
+    set worst [eco_macro_worst $scene $side]
+    puts [format "flow: %s macro %s %s slack %.1f, floor %.1f" $flow_step $scene $side $worst $floor]
+    if {$worst < $floor - 0.01} {
+      puts [format "flow: %s macro %s %s slack %.1f below its floor" $flow_step $scene $side $worst]
       incr failed
     }
   }

@@ -20,7 +20,17 @@ if {$flow_part eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 10
+  # Where the settings give the macros' clock pins a hold uncertainty of
+  # their own, the paths into the macros are repaired against it, and the
+  # constraints' own uncertainty holds again afterwards
+  if {[info exists macro_hold_uncertainty]} {
+    set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name==$macro_master"] -filter "name==clk"]
+    set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+  }
   repair_timing -hold -hold_margin 15
+  if {[info exists macro_hold_uncertainty]} {
+    unset_clock_uncertainty -hold $macro_clock_pins
+  }
   detailed_placement
   global_route -end_incremental -verbose -congestion_report_file $dir/congestion_repaired.rpt
 

@@ -11,9 +11,14 @@ export FLOW_HOME
 # Configurations
 # pdoa is release 1.0. pdoa-compact is the same design on a smaller die:
 # it starts from release 1.0's synthesized netlist and has its own flow
-# settings, build folder and sign-off configurations. make CONFIG=pdoa-compact
-# builds it; make signoff and make handoff take both.
-CONFIGS := pdoa pdoa-compact
+# settings, build folder and sign-off configurations. pdoa-lp is the
+# low-power version of release 2.0, with release 1.3's function and a
+# clock gate at each macro: it synthesizes patched copies of the RTL and
+# has its own settings and build folder. make CONFIG=NAME builds one; make
+# signoff and make handoff take all three.
+CONFIGS := pdoa pdoa-compact pdoa-lp
+LP_CONFIG := pdoa-lp
+SYNTH_CONFIGS := $(BLOCK) $(LP_CONFIG)
 CONFIG ?= $(BLOCK)
 ifeq ($(filter $(CONFIG),$(CONFIGS)),)
 $(error CONFIG is one of $(CONFIGS), not $(CONFIG))
@@ -30,8 +35,19 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 ifdef RTL_PACKAGE
 RTL_FILES := $(patsubst rtl/$(BLOCK)_pkg.sv,$(RTL_PACKAGE),$(RTL_FILES))
 endif
+FROZEN_RTL_FILES := $(RTL_FILES)
 
-SYNTH_DIR := $(if $(filter $(BLOCK),$(CONFIG)),$(BUILD),build/$(BLOCK))/synth
+# The low-power version's RTL: copies with the status ECO's, the
+# metal-only change's and its own patch, its gate wrapper beside the bank
+# wrapper
+LP_DIR := build/$(BLOCK)/lp
+LP_RTL_FILES := $(foreach file,$(FROZEN_RTL_FILES),$(if $(filter rtl/$(BLOCK)_sram.sv,$(file)),\
+  $(LP_DIR)/rtl/$(BLOCK)_macro_clock_gate.sv) $(patsubst rtl/%,$(LP_DIR)/rtl/%,$(file)))
+ifeq ($(CONFIG),$(LP_CONFIG))
+RTL_FILES := $(LP_RTL_FILES)
+endif
+
+SYNTH_DIR := $(if $(filter $(CONFIG),$(SYNTH_CONFIGS)),$(BUILD),build/$(BLOCK))/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
@@ -52,14 +68,15 @@ include tools/tools.mk
 include tools/sim.mk
 include tb/tb.mk
 
-.PHONY: all synth floorplan place cts route final sources unit-areas congestion-map signoff-config handoff handoff-sdc clock-tree signoff signoff-status routed-picture early equiv check-constraints check-floorplan vt-mix picture ci ci-derivative ci-status test clean FORCE
+.PHONY: all synth floorplan place cts route final sources unit-areas congestion-map signoff-config handoff handoff-sdc clock-tree signoff signoff-released signoff-status routed-picture early equiv check-constraints check-floorplan vt-mix picture ci ci-derivative ci-status test clean FORCE
 all: place
 
 # Synthesis
-# Only release 1.0's configuration synthesizes; the derivative reads its
-# netlist, which make synth (or the first step of make signoff) writes.
+# Release 1.0's configuration and the low-power version synthesize; the
+# derivative reads release 1.0's netlist, which make synth (or the first
+# step of make signoff) writes.
 
-ifeq ($(CONFIG),$(BLOCK))
+ifneq ($(filter $(CONFIG),$(SYNTH_CONFIGS)),)
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@scripts/stamp.sh $@ $(RTL_FILES) $(SDC_FUNC) $(BASE_SETUP) $(SYNTH_SCRIPT) tools/tools.mk "$(TOOL_VERSIONS)" "threads $(FLOW_THREADS)"
 
@@ -99,7 +116,10 @@ $(eval $(call pnr_step,2_1_floorplan,floorplan,plan,$(NETLIST),$(FLOORPLAN_DIR),
 $(eval $(call pnr_step,2_2_scan,scan,swap,$(FLOORPLAN_DIR)/2_1_floorplan.odb,$(FLOORPLAN_DIR),0))
 $(eval $(call pnr_step,2_3_pdn,pdn,grid,$(FLOORPLAN_DIR)/2_2_scan.odb,$(FLOORPLAN_DIR),0))
 $(eval $(call pnr_step,3_1_global,place,global,$(FLOORPLAN_DIR)/2_3_pdn.odb,$(PLACE_DIR),0))
-$(eval $(call pnr_step,3_2_stitch,scan,stitch,$(PLACE_DIR)/3_1_global.odb,$(PLACE_DIR),1))
+# The low-power version adds its spare cells to the first placement,
+# before the chains are stitched (make include of the version)
+STITCH_INPUT := $(PLACE_DIR)/$(if $(filter $(LP_CONFIG),$(CONFIG)),3_1_spare,3_1_global).odb
+$(eval $(call pnr_step,3_2_stitch,scan,stitch,$(STITCH_INPUT),$(PLACE_DIR),1))
 $(eval $(call pnr_step,3_3_repair,place,repair,$(PLACE_DIR)/3_2_stitch.odb,$(PLACE_DIR),1))
 $(eval $(call pnr_step,3_4_detail,place,detail,$(PLACE_DIR)/3_3_repair.odb,$(PLACE_DIR),2))
 
@@ -228,19 +248,26 @@ clock-tree: $(FINAL_DEF)
 	  grep "^clock-tree:" $(FINAL_DIR)/clock_tree_$$corner.log; \
 	done; exit $$failed
 
-# Sign-off from a clean checkout: synthesis and release 1.0's layout up to
-# its leakage ECO, the status ECO, the spare base and the metal-only
-# change, one after the other, then each configuration and the three later
-# layouts side by side, each with the whole flow, the command and the
-# project's own checks of its layouts; the checks of the RTL run with
-# release 1.0's
+# Sign-off from a clean checkout: the released designs and the low-power
+# version side by side. The released designs take synthesis and release
+# 1.0's layout up to its leakage ECO, the status ECO, the spare base and
+# the metal-only change, one after the other, then each configuration and
+# the three later layouts side by side, each with the whole flow, the
+# command and the project's own checks of its layouts; the checks of the
+# RTL run with release 1.0's. The low-power version has its own synthesis,
+# flow, leakage recovery and checks. Last, the power over the preambles
+# of release 1.3's metal-only change and of the low-power version.
 signoff:
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-released signoff-$(LP_CONFIG) THREADS=$(THREADS); \
+	  status=$$?; $(MAKE) --no-print-directory preamble-power THREADS=$(THREADS) || status=1; \
+	  echo "signoff: every configuration finished with status $$status"; exit $$status
+
+signoff-released:
 	@$(MAKE) --no-print-directory synth
 	@$(MAKE) --no-print-directory final eco $(ECO_DIR)/$(BLOCK)_scan_chains.txt CONFIG=$(BLOCK) THREADS=$(THREADS)
 	@$(MAKE) --no-print-directory status-eco spare-base metal-eco CONFIG=$(BLOCK) THREADS=$(THREADS)
-	@$(MAKE) --no-print-directory -k -j 5 --output-sync=recurse $(addprefix signoff-,$(CONFIGS)) signoff-status \
-	  signoff-spare signoff-metal THREADS=$(THREADS); \
-	  status=$$?; echo "signoff: every configuration finished with status $$status"; exit $$status
+	@$(MAKE) --no-print-directory -k -j 5 --output-sync=recurse $(addprefix signoff-,$(filter-out $(LP_CONFIG),$(CONFIGS))) \
+	  signoff-status signoff-spare signoff-metal THREADS=$(THREADS)
 
 $(addprefix signoff-,$(CONFIGS)): signoff-%:
 	@$(MAKE) --no-print-directory signoff-config CONFIG=$* THREADS=$(THREADS)
@@ -256,12 +283,13 @@ signoff-spare:
 signoff-metal:
 	@$(MAKE) --no-print-directory metal-signoff CONFIG=$(BLOCK) THREADS=$(THREADS)
 
-RTL_CHECKS := $(if $(filter $(BLOCK),$(CONFIG)),xcheck latency test-long)
+RTL_CHECKS := $(if $(filter $(BLOCK),$(CONFIG)),xcheck latency test-long,$(if $(filter $(LP_CONFIG),$(CONFIG)),xcheck latency equiv))
+LAYOUT_CHECKS := $(if $(filter $(LP_CONFIG),$(CONFIG)),macro-clock)
 
 signoff-config:
 	@$(MAKE) --no-print-directory final THREADS=$(THREADS)
 	@status=0; \
-	  $(MAKE) --no-print-directory -k vt-mix clock-tree $(RTL_CHECKS) THREADS=$(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory -k vt-mix clock-tree $(RTL_CHECKS) $(LAYOUT_CHECKS) THREADS=$(THREADS) || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	  $(MAKE) --no-print-directory scan-sim SCAN_DESCRIPTION=$(FINAL_DIR)/$(BLOCK)_scan_chains.txt || status=1; \
 	  signoff run signoff/$(CONFIG).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
@@ -432,7 +460,6 @@ STATUS_DIR := build/$(BLOCK)/status
 STATUS_DESIGN := eco/pdoa-status.json
 STATUS_RTL_PATCH := eco/status_rtl.patch
 STATUS_TB_PATCH := eco/status_tb.patch
-FROZEN_RTL_FILES := $(RTL_FILES)
 STATUS_RTL_FILES := $(patsubst rtl/%,$(STATUS_DIR)/rtl/%,$(FROZEN_RTL_FILES))
 STATUS_TB := $(STATUS_DIR)/tb/pdoa_tb.sv
 STATUS_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(STATUS_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
@@ -724,6 +751,10 @@ test:
 	@$(MAKE) --no-print-directory ci-derivative CONFIG=pdoa-compact
 	@$(MAKE) --no-print-directory ci-status
 	@$(MAKE) --no-print-directory ci-metal
+	@$(MAKE) --no-print-directory ci-lp
 
 # Spare base and metal-only change of release 1.3
 include eco/spare.mk
+
+# Low-power version of release 2.0
+include lp/lp.mk

@@ -10,10 +10,11 @@ from collections import defaultdict
 # Targets of the floorplan and of scan
 # Each configuration's plan gives its routed utilization, the share of the
 # core width that the bank rows may take, its largest die and its aspect
-# ratio (specification, Outline, and Compact derivative).
+# ratio (specification, Outline, Compact derivative, and Power recovery).
 PLANS = {
     "pdoa": {"utilization": 52.0, "bank_span": 0.62, "die_um2": 22540.0},
     "pdoa-compact": {"utilization": 70.0, "bank_span": 0.66, "die_um2": 16900.0},
+    "pdoa-lp": {"utilization": 52.0, "bank_span": 0.62, "die_um2": 22540.0},
 }
 ASPECT = 1.25
 ASPECT_TOLERANCE = 0.02

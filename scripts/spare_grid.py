@@ -180,7 +180,7 @@ def main():
     parser.add_argument("--reach", type=float, default=20.0, help="Manhattan distance, um, that a cluster serves")
     parser.add_argument("--search", type=float, default=12.0, help="farthest row, um, that a cluster's cell may take")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--places", required=True, help="sites of the clusters' cells, in database units")
+    parser.add_argument("--places", help="sites of the clusters' cells, in database units; without it, only the points")
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
@@ -227,6 +227,9 @@ def main():
         for index, ((column, row), x, y, members) in enumerate(points):
             file.write(f"{index} {column} {row} {x:.3f} {y:.3f} {members}\n")
     print(f"spare-grid: wrote {count} clusters to {arguments.out}")
+
+    if not arguments.places:
+        return 0
 
     # Give every cell of a cluster fill sites clear of M2 wire and V1 cuts
     # A held wire over a spare's pins would leave it no access from M2, and

@@ -14,14 +14,18 @@ from eco_picture import MACRO, GREY, read_def, read_sizes  # noqa: E402
 
 SPARE = (230, 30, 30)
 USED = (20, 160, 40)
+MARKED = (30, 60, 220)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Draw a layout's cells with its spare clusters marked, "
-                                     "and the spares that a fix uses in another colour.")
+                                     "the spares that a fix uses in another colour, and other cells "
+                                     "named by a pattern in a third.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--used", help="spares used by a fix, one name a line first")
+    parser.add_argument("--mark", help="a regular expression of the other cells' names to mark")
+    parser.add_argument("--mark-label", default="marked", help="what the marked cells are, for the summary")
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -46,21 +50,31 @@ def main():
 
     # Draw the cells, then the spares over them, the used ones last
     spares = []
+    marked = []
     for name, (master, x, y) in cells.items():
         if re.match(r"(FILLER|DECAP|TAPCELL)", master) or master not in sizes:
             continue
         if re.match(r"spare_\d+_", name):
             spares.append(name)
             continue
+        if arguments.mark and re.search(arguments.mark, name):
+            marked.append(name)
+            continue
         width, tall = sizes[master]
         box(x, y, width, tall, MACRO if width > 10 else GREY)
     for name in sorted(spares, key=lambda name: name in used):
         master, x, y = cells[name]
         box(x, y, *sizes[master], USED if name in used else SPARE, grow=3 if name in used else 1)
+    for name in marked:
+        master, x, y = cells[name]
+        box(x, y, *sizes[master], MARKED, grow=5)
+    if arguments.mark and not marked:
+        sys.exit(f"spare-picture: FAIL, no cell matches {arguments.mark}")
     missing = used - set(spares)
     if missing:
         sys.exit(f"spare-picture: FAIL, {len(missing)} used spares are not in the layout, e.g. {sorted(missing)[0]}")
-    print(f"spare-picture: {len(spares)} spare cells (red), {len(used)} used by the fix (green)")
+    print(f"spare-picture: {len(spares)} spare cells (red), {len(used)} used by the fix (green)"
+          + (f", {len(marked)} {arguments.mark_label} (blue)" if arguments.mark else ""))
 
     header = f"P6 {arguments.width} {height} 255\n".encode()
     result = subprocess.run(["convert", "ppm:-", arguments.out], input=header + image.tobytes(), capture_output=True)

@@ -68,7 +68,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tb/tb.mk
 
-.PHONY: all synth floorplan place cts route final sources unit-areas congestion-map signoff-config handoff handoff-sdc clock-tree signoff signoff-released signoff-status routed-picture early equiv check-constraints check-floorplan vt-mix picture ci ci-derivative ci-status test clean FORCE
+.PHONY: all synth floorplan place cts route final sources unit-areas congestion-map signoff-config handoff handoff-sdc clock-tree signoff signoff-released signoff-lp-chain signoff-status routed-picture early equiv check-constraints check-floorplan vt-mix picture ci ci-derivative ci-status test clean FORCE
 all: place
 
 # Synthesis
@@ -255,19 +255,23 @@ clock-tree: $(FINAL_DEF)
 # the three later layouts side by side, each with the whole flow, the
 # command and the project's own checks of its layouts; the checks of the
 # RTL run with release 1.0's. The low-power version has its own synthesis,
-# flow, leakage recovery and checks. Last, the power over the preambles
-# of release 1.3's metal-only change and of the low-power version.
+# flow, leakage recovery and checks. Each side also takes the power over
+# the preambles of its last layout: release 1.3's metal-only change and
+# the low-power version's leakage recovery.
 signoff:
-	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-released signoff-$(LP_CONFIG) THREADS=$(THREADS); \
-	  status=$$?; $(MAKE) --no-print-directory preamble-power THREADS=$(THREADS) || status=1; \
-	  echo "signoff: every configuration finished with status $$status"; exit $$status
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-released signoff-lp-chain THREADS=$(THREADS); \
+	  status=$$?; echo "signoff: every configuration finished with status $$status"; exit $$status
 
 signoff-released:
 	@$(MAKE) --no-print-directory synth
 	@$(MAKE) --no-print-directory final eco $(ECO_DIR)/$(BLOCK)_scan_chains.txt CONFIG=$(BLOCK) THREADS=$(THREADS)
 	@$(MAKE) --no-print-directory status-eco spare-base metal-eco CONFIG=$(BLOCK) THREADS=$(THREADS)
-	@$(MAKE) --no-print-directory -k -j 5 --output-sync=recurse $(addprefix signoff-,$(filter-out $(LP_CONFIG),$(CONFIGS))) \
-	  signoff-status signoff-spare signoff-metal THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory -k -j 6 --output-sync=recurse $(addprefix signoff-,$(filter-out $(LP_CONFIG),$(CONFIGS))) \
+	  signoff-status signoff-spare signoff-metal preamble-metal THREADS=$(THREADS)
+
+signoff-lp-chain:
+	@status=0; $(MAKE) --no-print-directory signoff-$(LP_CONFIG) THREADS=$(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory preamble-lp THREADS=$(THREADS) || status=1; exit $$status
 
 $(addprefix signoff-,$(CONFIGS)): signoff-%:
 	@$(MAKE) --no-print-directory signoff-config CONFIG=$* THREADS=$(THREADS)

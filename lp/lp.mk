@@ -128,3 +128,14 @@ runs/pdoa-lp_eco.png: build/pdoa-lp/eco/pdoa.def scripts/spare_picture.py
 	  --mark-label "macro clock gates" --out $@
 
 lp-pictures: $(LP_PICTURES)
+
+# Each macro's clock-pin toggle rate against its enable's duty, from the
+# sign-off's workload activity of the leakage recovery (or of another run
+# named by MACRO_ACTIVITY). The activity of release 1.3's metal-only change
+# shows the check failing: its macros have no gates of their own.
+MACRO_ACTIVITY ?= build/signoff/$(LP_CONFIG)-eco/activity/activity.tcl
+
+.PHONY: macro-toggle
+
+macro-toggle: scripts/macro_toggle.py
+	@python3 scripts/macro_toggle.py --activity $(MACRO_ACTIVITY)

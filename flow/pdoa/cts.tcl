@@ -128,9 +128,9 @@ if {$flow_part eq "tree"} {
   if {[dict size $macro_gates]} {
     # The far banks' gates hang on the tree's upper nets with long wires,
     # and one net may feed several, so the buffers of the tree's first
-    # three levels take the strongest size of the tree's cells: with two
-    # of them at BUFx6f, the search below found no assignment that left
-    # two far banks less than 29 ps late
+    # three levels take the strongest size of the tree's cells: with the
+    # sizes that the tree builder chose, the search below left two far
+    # banks 28 and 30 ps after their sum registers
     set upsized 0
     foreach other $tree_buffers {
       if {[regexp {^clkbuf_[012]_} [$other getName]] && [[$other getMaster] getName] ne [lindex $clock_cells end]} {

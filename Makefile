@@ -433,6 +433,7 @@ handoff:
 
 handoff-config: $(HANDOFF_FILES) $(HANDOFF_SDC_CHECKS) check-lvs-netlist scan-sim-handoff
 	@cd $(HANDOFF_DIR) && for file in $(notdir $(HANDOFF_FILES)); do \
+	  [ -f $$file ] || { echo "handoff: FAIL, $(HANDOFF_DIR)/$$file is missing"; exit 1; }; \
 	  printf '%s  %10d  %s\n' $$(sha256sum $$file | cut -c1-64) $$(stat -c %s $$file) $$file; done > $(notdir $(HANDOFF_MANIFEST))
 	@cat $(HANDOFF_MANIFEST)
 

@@ -28,6 +28,7 @@ lp-sources: $(LP_DIR)/patched
 # The version's own settings, simulations and spare cells
 ifeq ($(CONFIG),$(LP_CONFIG))
 HANDOFF_FILES += $(ECO_DIR)/spare_cells.txt
+handoff-config: $(ECO_DIR)/spare_cells.txt
 $(SYNTH_DIR)/inputs.sha: $(LP_DIR)/patched
 VERIF_MODELS += $(LP_MODELS)
 
@@ -113,17 +114,17 @@ macro-clock: $(MACRO_CLOCK_DEF)
 	done; exit $$failed
 
 # Pictures of the placed and the routed layout, spare cells in red and the
-# macro clock gates in blue
-LP_PICTURES := runs/pdoa-lp_placed.png runs/pdoa-lp_eco.png
+# macro clock gates in orange
+LP_PICTURES := runs/pdoa-lp_gates_placed.png runs/pdoa-lp_gates_routed.png
 LP_GATE_PATTERN := u_sram\.u_clock_gate\.u_icg$$
 
 .PHONY: lp-pictures
 
-runs/pdoa-lp_placed.png: build/pdoa-lp/place/pdoa.def scripts/spare_picture.py
+runs/pdoa-lp_gates_placed.png: build/pdoa-lp/place/pdoa.def scripts/spare_picture.py
 	@python3 scripts/spare_picture.py --def $< --lef $(wordlist 2,5,$(LAYOUT_LEFS)) --mark '$(LP_GATE_PATTERN)' \
 	  --mark-label "macro clock gates" --out $@
 
-runs/pdoa-lp_eco.png: build/pdoa-lp/eco/pdoa.def scripts/spare_picture.py
+runs/pdoa-lp_gates_routed.png: build/pdoa-lp/eco/pdoa.def scripts/spare_picture.py
 	@python3 scripts/spare_picture.py --def $< --lef $(wordlist 2,5,$(LAYOUT_LEFS)) --mark '$(LP_GATE_PATTERN)' \
 	  --mark-label "macro clock gates" --out $@
 

@@ -14,7 +14,7 @@ from eco_picture import MACRO, GREY, read_def, read_sizes  # noqa: E402
 
 SPARE = (230, 30, 30)
 USED = (20, 160, 40)
-MARKED = (30, 60, 220)
+MARKED = (245, 150, 0)
 
 
 def main():
@@ -74,7 +74,7 @@ def main():
     if missing:
         sys.exit(f"spare-picture: FAIL, {len(missing)} used spares are not in the layout, e.g. {sorted(missing)[0]}")
     print(f"spare-picture: {len(spares)} spare cells (red), {len(used)} used by the fix (green)"
-          + (f", {len(marked)} {arguments.mark_label} (blue)" if arguments.mark else ""))
+          + (f", {len(marked)} {arguments.mark_label} (orange)" if arguments.mark else ""))
 
     header = f"P6 {arguments.width} {height} 255\n".encode()
     result = subprocess.run(["convert", "ppm:-", arguments.out], input=header + image.tobytes(), capture_output=True)

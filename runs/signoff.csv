@@ -67,6 +67,40 @@ pdoa-eco,setup_slack_ns,0.020134
 pdoa-eco,synth_cells,30125
 pdoa-eco,timed_endpoints,27120
 pdoa-eco,wire_length_um,180734
+pdoa-lp,bench_lanes,4
+pdoa-lp,bench_latency_cycles,302
+pdoa-lp,bench_samples_per_cycle,1
+pdoa-lp,cell_area_um2,5363.02
+pdoa-lp,core_area_um2,21253.2
+pdoa-lp,die_area_um2,22539.3
+pdoa-lp,excepted_endpoints,1296
+pdoa-lp,exceptions,10
+pdoa-lp,hold_slack_ns,0.003887
+pdoa-lp,max_delays_ns,1
+pdoa-lp,period_ns,1
+pdoa-lp,power_mw,14.6177
+pdoa-lp,result_latency_margin,-34
+pdoa-lp,setup_slack_ns,0.028961
+pdoa-lp,synth_cells,30161
+pdoa-lp,timed_endpoints,27238
+pdoa-lp,wire_length_um,184128
+pdoa-lp-eco,bench_lanes,4
+pdoa-lp-eco,bench_latency_cycles,302
+pdoa-lp-eco,bench_samples_per_cycle,1
+pdoa-lp-eco,cell_area_um2,5363.02
+pdoa-lp-eco,core_area_um2,21253.2
+pdoa-lp-eco,die_area_um2,22539.3
+pdoa-lp-eco,excepted_endpoints,1296
+pdoa-lp-eco,exceptions,10
+pdoa-lp-eco,hold_slack_ns,0.004275
+pdoa-lp-eco,max_delays_ns,1
+pdoa-lp-eco,period_ns,1
+pdoa-lp-eco,power_mw,14.5842
+pdoa-lp-eco,result_latency_margin,-34
+pdoa-lp-eco,setup_slack_ns,0.020529
+pdoa-lp-eco,synth_cells,30161
+pdoa-lp-eco,timed_endpoints,27238
+pdoa-lp-eco,wire_length_um,184128
 pdoa-metal-eco,bench_lanes,4
 pdoa-metal-eco,bench_latency_cycles,302
 pdoa-metal-eco,bench_samples_per_cycle,1

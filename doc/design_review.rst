@@ -18,7 +18,11 @@ chain, and row 23 turned it into clipping per chain. Rows 28 to 31 come
 from the review of the spare base and the metal-only change
 (specification, Spare cells and a metal-only change), before any work on
 them. That review found the new fields' reset and load behaviour, the
-scan arithmetic, the clock-tree margin and the Vt mix sound.
+scan arithmetic, the clock-tree margin and the Vt mix sound. Rows 32 to 35
+come from the review of the power recovery (specification, Power
+recovery: gated memory clocks), before any work on it. That review found
+the power derivation, the gate enable's timing and the function with the
+gates sound.
 
 A proposal for a faster speed grade, the same RTL closed at 1.2 GHz in
 release 1.0's outline, was reviewed the same way and withdrawn. The core
@@ -346,3 +350,55 @@ the RTL and the specification. No work or test follows from it.
        clearing, chains swapped, set by every result, by a dropped or an
        aborted preamble, overwritten by a result, cleared while the
        enable is clear)
+   * - 32. The project's gate wrapper holds an ICGx1, which cannot drive a
+       macro clock pin: about 203 ps of rise slew at TT into 23 fF
+       against the 60 ps clock slew limit, and 171 ps of delay at SS
+       against 43 ps for the BUFx6f branch buffer, so each macro would be
+       clocked about 128 ps later and the read half of the
+       read-modify-write loop (+22.6 ps) would fail.
+     - high
+     - A gate wrapper of the macros' own with a strong gate of the kit,
+       ``ICGx8DC_ASAP7_75t_SL``, kept out of the leakage recovery's swaps
+       as a clock cell and modelled for the project's own simulations.
+     - the clock slew items of the sign-off's clocks check of
+       ``pdoa-lp`` and ``pdoa-lp-eco``; ``make macro-clock`` (slew at
+       the macro pins, read setup at SS) in the run record
+   * - 33. Release 1.0's clock-tree step disconnects every macro clock pin
+       and drives it from a new ``clock_sram_N`` buffer. Run unchanged, it
+       would leave every gate unloaded and clock every macro at every
+       edge, about 34.3 mW against the 15.5 mW goal, with a final netlist
+       whose macro clocks differ from the synthesized one.
+     - medium
+     - The step hangs each gate's clock input on the tree net chosen for
+       its macro, keeps the gate's output on the macro pin and creates no
+       branch buffer; release 1.0's layouts rebuilt with the changed step
+       are unchanged.
+     - equivalence of the placed netlist with the RTL (``make equiv`` and
+       the sign-off's equiv check); ``make macro-toggle``, each macro's
+       clock-pin toggle rate against its enable's duty; the power goal of
+       ``pdoa-lp`` and ``pdoa-lp-eco``
+   * - 34. The plan took release 1.0's latest register (224.6 ps) as the
+       macros' arrival and a search path before the leakage recovery
+       (+32.5 ps) as the loop's margin. The macro pins arrive at 199.8 to
+       213.7 ps at SS, and the loop's read half has +22.6 ps after the
+       recovery, so macros at 224.6 ps end that path near -2 ps and cut FF
+       hold at the macros' write data (+15.0 ps).
+     - medium
+     - Each macro no later than its chain's sum registers, the loop
+       budgeted on +22.6 ps, and the leakage recovery's floors holding
+       the read setup to +22.6 ps and the write data hold to +15.0 ps.
+       The edges came out about 30 ps earlier than release 1.0's, on a
+       faster tree, with both margins kept.
+     - ``make macro-clock`` on both layouts (each macro's edge against
+       its sum registers and release 1.0's, read setup at SS, write data
+       hold at FF, with the paths) and the clock-tree check, in the run
+       record
+   * - 35. A leakage recovery made as a flow stage leaves no closed
+       database at the pre-recovery mix, so no leakage before it and no
+       check that it adds no violation.
+     - low
+     - ``pdoa-lp-eco`` is a configuration of its own on the closed
+       ``pdoa-lp`` database, with a [frozen] table and TT leakage before
+       and after.
+     - the SIGNOFF PASS of both configurations in the release run; the
+       leakage report of ``make eco CONFIG=pdoa-lp``

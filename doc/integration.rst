@@ -557,3 +557,93 @@ SS       194.7 to 236.1          200.3 to 209.6          199.9 to 213.7
 TT       147.4 to 176.4          147.1 to 156.1          150.5 to 160.8
 FF       120.4 to 143.4          115.9 to 125.8          122.9 to 131.2
 =======  ======================  ======================  ===================
+
+Release 2.0: the low-power version
+----------------------------------
+
+Release 2.0 hands off the low-power version's leakage recovery,
+``pdoa-lp-eco``, built in ``build/pdoa-lp/eco/``. It is a new
+implementation of release 1.3's function: its ports, their edges, order
+and shapes, the outline (die 22,539 um2), the grid and its supply pins,
+the bumps, the clocks, modes, scan ports and every timing budget are
+release 1.0's, and its registers, STATUS [30:29] and [7:6] included, are
+release 1.3's metal-only change's (interface specification, Release
+2.0). Inside, each macro is clocked through a gate of its own, enabled in
+the cycles of that macro's accesses, and the netlist, placement, clock
+tree and routing are its own.
+
+For chip integration, the following changes:
+
+* Power. The sign-off's power on the workload at TT is 14.58 mW, against
+  34.26 mW for release 1.3 (the figures by group follow). The saving comes
+  from the macros' clock pins, which the macro's abstract view charges at
+  every clock edge: gated, each is charged only in the cycles of its own
+  accesses, 9.0% of the workload's cycles. Over the four preambles alone,
+  from the first sample to the last result (530 to 34,347 ns), the
+  version draws 25.33 mW against 35.82 mW, and its static drop is 0.88%
+  on VDD and 0.91% on VSS against 1.46% and 1.41%. A compiled macro whose
+  clock energy already follows its enable would save less: budget the
+  chip's power from the compiled macro's own data.
+* The views. Take every view from ``build/pdoa-lp/eco/``, because each is
+  written from this layout. The netlist, GDS, LEF obstructions, parasitics
+  and timing views differ from release 1.3's.
+* The clock tree. The tree's first three levels are BUFx16f, and each
+  macro's gate hangs on a tree net near it, so the latencies are release
+  2.0's own (below). The insertion of ``core_clk`` ends earlier than in
+  release 1.3.
+* The spare cells. The version has 35 clusters, 455 spare cells, placed
+  by its own flow (see Spare cells of release 2.0 below).
+* The scan chains hold 6,557 flops with the 35 spare flops, seven chains
+  of 546 and five of 547. Regenerate the test patterns from this
+  layout's scan chain description.
+
+=============================  ===============  ===============  =====================
+power at TT on the workload    release 1.3      release 2.0      change
+                               (metal-only      (leakage
+                               change)          recovery)
+=============================  ===============  ===============  =====================
+macros                         30.60 mW         11.02 mW         clock pins gated
+clock tree                     1.06 mW          0.94 mW
+registers (sequential)         1.75 mW          1.74 mW
+other logic (combinational)    0.86 mW          0.89 mW
+leakage (within the above)     1.05 mW          1.05 mW
+total                          34.26 mW         14.58 mW         goal at most 15.5 mW
+=============================  ===============  ===============  =====================
+
+The groups are the sign-off's macro, clock, sequential and combinational
+figures, which add up to the total; leakage is counted within them too.
+Release 1.3's come from its configuration's power check run alone on this
+commit's build, equal in total to its record (34.26 mW), and release
+2.0's from the recovery's record run (``runs/low_power.rst``).
+
+Clock insertion of release 2.0, over every register and SRAM clock pin,
+the SRAM pins counted through their gates (``make clock-tree`` on the
+recovery's layout):
+
+=======  ======================  ======================  ===================
+corner   ``core_clk`` (ps)       ``fab_clk`` (ps)        ``core_clk`` SRAMs
+=======  ======================  ======================  ===================
+SS       170.2 to 205.7          181.2 to 190.4          170.2 to 176.1
+TT       131.5 to 154.9          133.6 to 141.1          131.5 to 138.4
+FF       108.7 to 126.9          106.0 to 113.3          111.5 to 118.7
+=======  ======================  ======================  ===================
+
+``make handoff`` builds the version's views beside the others, with the
+same names, and checks them as it checks release 1.0's: the LVS netlist
+against the layout, the scan shift through the chain description, and
+each plain constraint file against the block's own constraints. Besides
+release 1.0's views, the folder holds ``spare_cells.txt``, the 455 spares
+at their places in this layout (name, cell type, x and y of the lower left
+corner in um), and ``manifest.txt`` with the size and SHA-256 sum of every
+file.
+
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters have release 1.3's recipe and names (see Spare cells above),
+``spare_NN_KIND`` with NN from 00 to 34, but lie where this version's
+logic is: 13 in the middle band between the bank rows and 22 east of the
+banks, none at a channel mouth. 31 spare flops are on ``core_clk`` and
+four, in clusters 21, 22, 28 and 34 by the AHB slave, on ``fab_clk``. A
+fix made for release 1.3's spare base does not carry over: its cones,
+spares and wires were found on that layout.

@@ -146,9 +146,9 @@ The metal-only change, the first fix on the spare base of release 1.3 and
 signed off as ``pdoa-metal-eco``, adds two more read-only STATUS fields.
 They keep a clip of each chain from one enable to the next, so firmware
 that reads STATUS less often than once a result still learns which chain
-clipped. Only the metal-only change has them. Release 1.0, the compact
-derivative, release 1.2 (the status ECO) and the spare base read 0 in
-[7:6].
+clipped. Only the metal-only change and release 2.0 have them. Release
+1.0, the compact derivative, release 1.2 (the status ECO) and the spare
+base read 0 in [7:6].
 
 =====  ============================  ==========================================
 bit    field                         meaning
@@ -178,6 +178,14 @@ progress, which then gives no result (see Where requests meet).
 
 [31] still reads 0. The result word, every other register and every port
 are the same as in release 1.2.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0, the low-power version (``pdoa-lp`` and its leakage recovery
+``pdoa-lp-eco``), has release 1.3's STATUS: [30:29] and [7:6] behave
+exactly as in the metal-only change above. Its ports, registers and result
+word are release 1.3's.
 
 CIR address bits: [13] chain (0 A, 1 B), [12:3] tap, [2] component (0 I,
 1 Q). The read returns the 24-bit component sign-extended to 32 bits. A

@@ -1233,3 +1233,193 @@ copy                     fault
 ``result_overwrites``    loaded from the result's flags, not ORed with them
 ``enable_clear_clears``  cleared while the enable is clear
 =======================  =================================================
+
+Power recovery: gated memory clocks
+-----------------------------------
+
+Release 1.3 draws 34.26 mW at TT on the sign-off workload, and its eight
+macros take 30.60 mW of it. Of their Liberty share, 21.55 mW is the
+internal energy of the macros' clock pins, which the macro view charges at
+every clock edge whether or not the macro is enabled, while each macro's
+``ce_in`` is high in only 9.0% of the workload's cycles. Release 2.0 is
+therefore the block's next full implementation with each macro clocked
+only in the cycles of its own accesses. It carries release 1.3's function
+and is signed off as two configurations, as release 1.0 is:
+
+* ``pdoa-lp``, the closed layout, built from its own synthesized netlist
+  in ``build/pdoa-lp`` with ``make CONFIG=pdoa-lp``.
+* ``pdoa-lp-eco``, its leakage recovery, in ``build/pdoa-lp/eco``, with a
+  [frozen] table against the closed layout.
+
+Releases 1.0 to 1.3 keep their RTL, testbench, scripts, settings, figures
+and hand-offs. The flow's steps take the version's changes only where its
+settings (``flow/pdoa/pdoa-lp.tcl``) ask for them, and release 1.0's
+layouts rebuilt with the changed steps are byte for byte those built
+before them. The figures in this section come from the flow's own timer
+on its own extraction unless a sign-off run is named; the run record is
+``runs/low_power.rst``.
+
+Sources
+~~~~~~~
+
+The function is release 1.3's: STATUS [30:29] and [7:6] behave exactly as
+in ``pdoa-metal-eco``. The RTL is a third patch (``lp/lp_rtl.patch``)
+applied to copies of the RTL that already carry the status ECO's and the
+metal-only change's patches, in ``build/pdoa/lp/rtl``. This arrangement
+was chosen because it leaves ``rtl/`` and every released configuration's
+sources and netlists byte for byte as they were, and because the three
+patches in a row show exactly what each step changed. The testbench is the
+metal-only change's patched copy with its twelve runs, unchanged, since
+the gates change no function (``lp/pdoa-lp.json``).
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each bank wrapper (``pdoa_sram``) clocks its macro through a gate wrapper
+of its own, ``pdoa_macro_clock_gate``, which holds one
+``ICGx8DC_ASAP7_75t_SL``:
+
+* The gate's enable is the bank's access in that cycle, the same signal
+  that drives the macro's ``ce_in``, which keeps its drive. A macro whose
+  own enable works sees no change of function.
+* The gate's test enable is ``scan_en``, so in scan shift the macro is
+  clocked at every edge, as before.
+* The project's other gate wrapper holds an ICGx1, which gives a macro
+  pin about 200 ps of slew. The ICGx8DC gives about 30 ps at TT on the
+  routed layout.
+* The gate is SLVT, about 8 ps faster at SS than its LVT flavor at the
+  same pin. It was taken when clock trees with LVT gates left far banks
+  after their sum registers; the stronger upper levels of the tree (see
+  Clock tree) came later, and LVT gates were not tried with them. Its
+  leakage at TT is 52 nW a gate, 0.4 uW for the eight.
+* The gates drive clocks, so the leakage recovery keeps their flavor, as
+  it keeps every clock cell's.
+* ``lp/cells/ICGx8DC_ASAP7_75t_SL.sv`` models the gate for the project's
+  own simulations of the RTL (the four-state run and the latency run).
+  The scan shift simulation of the netlists takes the kit's cell model.
+
+The enable has the whole cycle up to the gate's latch: its setup at SS is
++170 ps or more on the leakage recovery's layout, so no enable needs to be
+registered an edge earlier.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.0's clock-tree step disconnects every macro clock pin before the
+tree is built and then drives it from a new BUFx6f (``clock_sram_N``) hung
+on the tree beside the pin. With the gates, the step instead disconnects
+each gate's clock input, keeps the gate's output on the macro pin, and
+creates no buffer. Once the register tree stands:
+
+#. The tree's buffers at its first three levels take its strongest size,
+   BUFx16f, because the far banks' gates hang on those levels' nets with
+   long wires. With the sizes that the tree builder chose, the search
+   below left two far banks 28 and 30 ps after their sum registers (in
+   its estimate); two buffers changed size.
+#. Each chain's sum registers' mean arrival on this tree, less a margin
+   of 5 ps for the estimate, is the mark of its four macros.
+#. Each gate's candidates are the input and output nets of the tree's
+   buffers within 100 um of its pin and of those above its nearest leaf,
+   with the gate beside that buffer, beside the pin, or a quarter, half or
+   three quarters of the way from the one to the other.
+#. Lateness counts by what a macro's edge passes its mark, by what its
+   slew at SS passes 50 ps, by what it comes more than 30 ps before its
+   mark, and by what a chain's sum registers move later than on the tree
+   without gates. Each gate's candidates are ranked alone, and a
+   depth-first search over the best six of each, the bank farthest from a
+   leaf first, keeps the first assignment with no lateness.
+
+The search needs these terms because a gate beside its pin on an upper net
+loads that net's buffer with a long wire and slows every branch below it.
+Chosen one at a time, beside their pins, the first bank was clocked 47 ps
+after its sum registers once the later gates had loaded its feed. A gate
+75 um from its pin gave the pin 66 ps of slew at TT, and a bank 57 ps
+ahead of its sum registers widened the skew at SS to 77.5 ps.
+
+On the layout the search settles in 8 trials with no lateness. Every macro
+is clocked 7 to 12 ps before its chain's sum registers at SS (clock
+latencies as the clock-tree check takes them, midway between the early
+and the late edge):
+
+=====  ===============  ==============  =================  ===========
+bank   release 1.0      release 2.0     sum registers,     gate's
+       (``pdoa-eco``)   (``pdoa-lp-``   release 2.0        feed
+                        ``eco``)
+=====  ===============  ==============  =================  ===========
+A0     208.0 ps         172.2 ps        182.4 ps           level 1
+A1     207.6 ps         171.8 ps        182.4 ps           level 1
+A2     208.5 ps         170.2 ps        182.4 ps           a leaf
+A3     199.8 ps         170.3 ps        182.4 ps           a leaf
+B0     207.9 ps         173.5 ps        183.4 ps           level 1
+B1     207.9 ps         173.3 ps        183.4 ps           level 1
+B2     213.6 ps         176.1 ps        183.4 ps           level 1
+B3     213.7 ps         175.7 ps        183.4 ps           level 1
+=====  ===============  ==============  =================  ===========
+
+The edges are not release 1.0's: the stronger upper levels make the whole
+tree about 20 ps faster (insertion 205.7 ps at SS against 224.6 ps), and
+the macros stay before their sum registers, where release 1.0 clocked five
+of them up to 4.9 ps after theirs. Both loop margins are kept or widened,
+as the run record shows with the paths: the read half of the loop, from a
+macro's clock pin to the sum and saturation registers, has +22.7 ps of
+setup at SS after the leakage recovery, and the macros' write data +23.6
+ps of hold at FF (release 1.0 on the same timer: +15.8 ps and +17.7 ps).
+
+The clock-tree check counts the macro pins through their gates, as the
+sign-off's clocks check does. Skew is 35.5, 23.4 and 18.2 ps at SS, TT and
+FF, insertion 205.7 ps at SS, and the largest slew at a macro pin 31.3 ps
+at TT.
+
+Routing and leakage recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair at global route takes the macros' clock pins with 13 ps of
+hold uncertainty, the constraints' 8 ps and 5 ps more, so that the write
+data keeps release 1.0's margin through detailed routing. With the
+constraints' own uncertainty, one layout had +13.1 ps there at FF.
+
+The leakage recovery (``pdoa-lp-eco``) is release 1.0's step with two
+floors of its own: paths leaving a macro's clock pin keep at least
++22.6 ps of setup at SS, and paths into a macro's write data at least
++15.0 ps of hold at FF, or their slack before the recovery where that is
+lower. It moves 2,762 cells from LVT to RVT, 814 from SLVT to RVT and 320
+from SLVT to LVT, and standard-cell leakage at TT falls from 22.853 uW to
+12.081 uW, with 91.8% RVT and 1.9% SLVT (release 1.0's recovery: 90.6% and
+2.4%).
+
+Spare cells
+~~~~~~~~~~~
+
+The version carries spare cells as release 1.3's spare base does, with
+the same 13-cell cluster recipe and grid rule (Spare cells and a
+metal-only change), but the flow places them itself, on the first
+placement and before the scan chains and the clock tree:
+
+* ``scripts/spare_grid.py`` finds 35 tiles of 18 um with at least 120
+  logic cells on the first placement, at an offset of (2, 4) um. Each
+  gets a cluster at the mean of its logic cells, 455 spare cells in all,
+  which legalization moves to free sites nearby.
+* Every input of a cluster is held by the cluster's one tie cell. Repair
+  would otherwise give each input a tie cell of its own, 576 more in all
+  on the first layout, so the tie nets are kept from repair.
+* The spare flops are ordinary sinks of ungated leaves, 31 on
+  ``core_clk`` and, for the four clusters nearest the fabric's flops, 4
+  on ``fab_clk``. The chains are stitched by place with them in the
+  chains of their domain, and the 12 chains hold 546 or 547 flops.
+
+The README counts the spare cells apart from the design's cells.
+
+Power
+~~~~~
+
+Each macro's clock pins take 2.693 mW in release 1.3 (1.345 pJ at each of
+two edges a nanosecond). Gated, each takes that share only in the cycles
+of its own accesses, 9.02% of the workload's cycles, so the eight save
+about 8 x 2.693 x 0.91 = 19.6 mW, and the workload's 34.26 mW falls to
+about 14.7 mW. A gate that stopped the macros only outside a preamble and
+its search would reach about 16.4 mW, which the goal of at most 15.5 mW
+does not accept.
+
+The saving rests on the abstract macro view, which charges its clock pin
+at every edge. A compiled macro whose clock energy already follows its
+enable would save less, and this figure does not carry over to it.

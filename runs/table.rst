@@ -122,6 +122,38 @@ run  change                          stage reached   setup SS  TNS        hold F
      and the fix (record run on                      / +20.0              +6.3 / +5.3
      20f2b40 repeated), and the                                           shift
      five hand-offs                                                       (sign-off)
+39   pdoa-lp, ICGx8DC_R gates hung   routed          +24.0     0          +15.5 (flow)    0         0      n/a
+     one at a time beside their                      (flow)
+     pins (logs lost)
+40   ICGx8DC_L gates                 routed          +28.6     0          +13.4 (flow)    0         0      5,348.4 um2, 52.0%
+                                                     (flow)
+41   feeds chosen in passes          routed          +31.0     0          +13.0 (flow)    0         0      5,327.9 um2, 51.9%
+     against the sum registers as                    (flow)
+     they stood
+42   marks on the tree without       routed          +32.9     0          +15.6 (flow)    0         0      5,340.0 um2, 52.0%
+     gates                                           (flow)
+43   gates beside tree buffers       routed          +32.0     0          +15.4 (flow)    0         0      5,365.7 um2, 52.1%
+                                                     (flow)
+44   pin, buffer or halfway;         routed          +28.9     0          +15.2 (flow)    0         0      5,331.8 um2, 51.9%
+     feeds' drivers upsized                          (flow)
+45   macro pin slew counted          routed          +29.1     0          +13.1 (flow)    0         0      5,334.8 um2, 52.0%
+                                                     (flow)
+46   early edges counted, hold       sign-off        +34.9     0          +0.7 (shift,    0         0      5,347.6 um2, 52.0%
+     uncertainty at the macro        (record                              FF, sign-off)
+     pins                            missing)
+47   spare tie nets kept from        routed          +29.8     0          +15.4 (flow)    0         0      5,338.4 um2, 52.0%
+     repair                                          (flow)
+48   ICGx8DC_SL gates                routed          +29.4     0          +15.7 (flow)    0         0      5,348.5 um2, 52.0%
+                                                     (flow)
+49   depth-first search of the       routed          +29.3     0          +11.5 (flow)    0         0      5,361.5 um2, 52.1%
+     gates' feeds                                    (flow)
+50   the tree's first three          routed          +22.7     0          +13.5 (flow)    0         0      5,363.0 um2, 52.1%
+     levels at BUFx16f                               (flow)
+51   run 50, whole sign-off of       sign-off        +29.0     0          +3.9 (shift,    0         0      5,363.0 um2, 52.1%
+     pdoa-lp, writing its record                                          FF, sign-off)
+52   its leakage recovery            sign-off        +20.5     0          +4.3 (removal,  0         0      5,363.0 um2, 52.1%
+     pdoa-lp-eco, writing its                                             shift, FF,
+     record                                                               sign-off)
 ===  ==============================  ==============  ========  =========  ==============  ========  =====  ==================
 
 The records of the decisive runs are ``bank_pin_access.rst`` (runs 1 to
@@ -133,5 +165,6 @@ rebuilt from an empty build folder), ``leakage_eco.rst`` (run 6),
 compact derivative), ``release_1_1.rst`` (runs 18 to 21),
 ``status_eco.rst`` (runs 22 to 25, the status ECO),
 ``release_1_2.rst`` (runs 26 to 30), ``spare_metal.rst`` (runs 31 to
-37, the spare base and the metal-only change) and ``release_1_3.rst``
-(run 38).
+37, the spare base and the metal-only change), ``release_1_3.rst``
+(run 38) and ``low_power.rst`` (runs 39 to 52, the low-power version of
+release 2.0).

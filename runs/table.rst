@@ -154,6 +154,15 @@ run  change                          stage reached   setup SS  TNS        hold F
 52   its leakage recovery            sign-off        +20.5     0          +4.3 (removal,  0         0      5,363.0 um2, 52.1%
      pdoa-lp-eco, writing its                                             shift, FF,
      record                                                               sign-off)
+53   release 2.0 candidate,          sign-off        +32.5 /   0          +5.3 / +14.2    0         0      release 1.0's,
+     343728d, --release: seven                       +33.1 /              / +5.0 (shift,                   derivative's and
+     configurations (1.0, ECO,                       +20.1                FF, sign-off)                    status ECO's
+     derivative, its ECO, status
+     ECO); spare base and fix        (routing check
+     failed by memory                killed)
+54   the low-power version and       sign-off        +29.0 /   0          +3.9 / +4.3     0         0      5,363.0 um2, 52.1%
+     its recovery, and the                           +20.5                (shift, FF,
+     recovery's hand-off                                                  sign-off)
 ===  ==============================  ==============  ========  =========  ==============  ========  =====  ==================
 
 The records of the decisive runs are ``bank_pin_access.rst`` (runs 1 to
@@ -166,5 +175,5 @@ compact derivative), ``release_1_1.rst`` (runs 18 to 21),
 ``status_eco.rst`` (runs 22 to 25, the status ECO),
 ``release_1_2.rst`` (runs 26 to 30), ``spare_metal.rst`` (runs 31 to
 37, the spare base and the metal-only change), ``release_1_3.rst``
-(run 38) and ``low_power.rst`` (runs 39 to 52, the low-power version of
-release 2.0).
+(run 38), ``low_power.rst`` (runs 39 to 52, the low-power version of
+release 2.0) and ``release_2_0.rst`` (runs 53 and 54).

@@ -408,7 +408,6 @@ module pdoa_tb;
   logic        foreign_ready = 1'b1;
   int          reset_offer = OFFER_RANDOM;
   bit          stray_phase = 1'b0;
-  bit          stray_waited = 1'b0;
   int          stray_count = 0;
   event        ahb_done_event;
   event        ahb_accept_event;
@@ -462,21 +461,18 @@ module pdoa_tb;
     bit   stray_edge;
     ready_now = ahb_hready;
 
-    // A transfer offered in a fabric reset, against the AHB-Lite rule, gets one wait state and then OKAY.
+    // A transfer offered in a fabric reset, against the AHB-Lite rule, ends with OKAY at the next edge, because a
+    // slave in reset keeps hreadyout high.
     stray_edge = stray_phase;
     if (stray_phase) begin
       if (monitors_on) begin
-        if ({ahb_hreadyout, ahb_hresp} !== (stray_waited ? 2'b10 : 2'b00))
-          fail($sformatf("transfer offered in the fabric reset: hreadyout %b hresp %b at the %s edge after it, %s expected",
-                         ahb_hreadyout, ahb_hresp, stray_waited ? "second" : "first",
-                         stray_waited ? "OKAY" : "one wait state"));
+        if ({ahb_hreadyout, ahb_hresp} !== 2'b10)
+          fail($sformatf("transfer offered in the fabric reset: hreadyout %b hresp %b at the edge after it, OKAY expected",
+                         ahb_hreadyout, ahb_hresp));
         check_count++;
       end
-      if (stray_waited) begin
-        stray_phase = 1'b0;
-        stray_count++;
-      end
-      stray_waited = 1'b1;
+      stray_phase = 1'b0;
+      stray_count++;
     end
 
     // Keep the slave idle in a fabric reset, from its first edge, and end every transfer there without effect.
@@ -494,10 +490,7 @@ module pdoa_tb;
       error_first = 1'b0;
 
       // note a transfer offered against the rule
-      if (!stray_phase && ahb_hsel === 1'b1 && ahb_htrans === HTRANS_NONSEQ && ready_now === 1'b1) begin
-        stray_phase = 1'b1;
-        stray_waited = 1'b0;
-      end
+      if (!stray_phase && ahb_hsel === 1'b1 && ahb_htrans === HTRANS_NONSEQ && ready_now === 1'b1) stray_phase = 1'b1;
       return;
     end
 
@@ -2265,7 +2258,7 @@ module pdoa_tb;
       run_case_preamble(1);
 
       // Reset the fabric during a search. The master offers a CTRL write in the last cycle of the reset, which must
-      // have no effect, and an unmapped read right after the release, which waits behind it.
+      // have no effect, and an unmapped read right after the release, which is taken at the first edge.
       note("fabric reset during a search, a CTRL write offered in its last cycle");
       wait_ready();
       send_case(2, EXPECT_NONE);
@@ -2274,8 +2267,8 @@ module pdoa_tb;
       fab_wait(4);
       fab_reset_release(OFFER_CTRL_WRITE, first_edge);
       post_read(16'h0018, tickets[0]);
-      check_held(tickets[0], 2, first_edge, "unmapped read");
-      check_response(tickets[0], RESP_ERROR, '0, '0, "unmapped read at the second edge after the fabric reset");
+      check_held(tickets[0], 1, first_edge, "unmapped read");
+      check_response(tickets[0], RESP_ERROR, '0, '0, "unmapped read at the first edge after the fabric reset");
       core_wait(2 * DEADLINE);
       ctrl_settle();
       status_idle_check("STATUS after the fabric reset during a search");
@@ -2338,6 +2331,25 @@ module pdoa_tb;
       cfg_model[3] = 32'h0000_1357;
       cfg_check(3);
       ctrl_settle();
+
+      // Reset the fabric again while a CTRL write held over the release waits, after its first and after its second
+      // edge. The slave must show hreadyout high from the first edge of the new reset, which the monitor checks, and
+      // the write, which the master gives up, must have no effect.
+      for (int cut = 1; cut <= 2; cut++) begin
+        note($sformatf("fabric reset again after edge %0d of a CTRL write held over the release", cut));
+        fab_reset_assert();
+        fab_wait(4);
+        fab_reset_release(OFFER_NONE, first_edge);
+        post_write(ADDR_CTRL, 32'h1, tickets[0]);
+        fab_wait(cut);
+        #1.1 fab_reset_assert();
+        ahb_wait(tickets[0]);
+        if (!rsp_aborted[tickets[0] % SLOTS] || rsp_accept_fab[tickets[0] % SLOTS] != first_edge)
+          fail("bench: the CTRL write was not held when the fabric reset fell again");
+        fab_wait(4);
+        fab_reset_release(OFFER_NONE, first_edge);
+        ctrl_settle();
+      end
 
       // reset the fabric with a result waiting
       note("fabric reset while a result waits");

@@ -115,6 +115,9 @@ module pdoa_xcheck_tb;
     end else begin
       fab_reset_edges = 0;
     end
+    // Require ready and OKAY at every edge of a fabric reset, from the first, as AHB-Lite asks of a slave in reset
+    if (fab_rst_n === 1'b0 && {ahb_hreadyout, ahb_hresp} !== 2'b10)
+      fail($sformatf("AHB response in the fabric reset is hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
     if (fab_armed) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp}))
         fail($sformatf("AHB response is hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
@@ -211,6 +214,9 @@ module pdoa_xcheck_tb;
     $display("xcheck: four-state run from an unknown state, %s reset released first", release_first);
 
     // Let the unknown state run before any reset
+    // The fabric-first run holds the fabric reset from the start, as at power-up, so that the slave's answer is
+    // checked at the first edges of a reset that no fabric edge has preceded.
+    if (release_first != "core") #0.1 fab_rst_n = 1'b0;
     wait_core(20);
     $display("xcheck: before any reset res_valid %b, ahb_hreadyout %b, ahb_hresp %b", res_valid, ahb_hreadyout, ahb_hresp);
 

@@ -333,9 +333,11 @@ module pdoa_ahb (
 
   // Drive the response
   // In a fabric reset the slave shows ready and OKAY from the moment the reset is
-  // asserted, ahead of the first edge that clears the state, except while a
-  // transfer waits to be served after the reset.
-  assign ahb_hreadyout = !held_pending && (!rst_n || bus_ready);
+  // asserted, ahead of the first edge that clears the state. A transfer held over
+  // the release waits only once the port has been seen high: the port reset clears
+  // that flop at once, so a new reset, or power-up, ends the wait whatever the held
+  // flag, which has no reset, holds.
+  assign ahb_hreadyout = !(held_pending && port_released) && (!rst_n || bus_ready);
   assign ahb_hresp = rst_n && (bus_state == BUS_ERROR_FIRST || bus_state == BUS_ERROR_SECOND);
 
   always_comb begin

@@ -264,8 +264,9 @@ core enable seen, and the core has dropped its own enable before the
 latter reads it again.
 
 While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
-OKAY, as AHB-Lite requires of a slave in reset, and the master must drive
-IDLE. A transfer offered against that rule gets one wait state and then
-completes with OKAY without effect. A transfer in its data phase when
-``fab_rst_n`` falls completes with OKAY at the next edge, also without
-effect, because the bus master is reset with the slave.
+OKAY, as AHB-Lite requires of a slave in reset, from the assertion on and
+before any ``fab_clk`` edge, and the master must drive IDLE. A transfer
+offered against that rule completes with OKAY at the next edge, without
+effect. A transfer in its data phase when ``fab_rst_n`` falls, a held one
+included, completes with OKAY at the next edge, also without effect,
+because the bus master is reset with the slave.

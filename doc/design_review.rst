@@ -168,12 +168,14 @@ the RTL and the specification. No work or test follows from it.
      - Fixed with row 18: the error is added to the latest word.
      - ``loop_pull``, ``directed`` (case ``loop_limits``: G = 0 and the
        frequency word clamped both ways)
-   * - 16. With an 8-symbol preamble the noise floor of the truncated
-       powers is 1 or 2, so noise taps can cross a threshold of 4 to 8 and
-       the leading edge can land on noise.
+   * - 16. After the truncation to bits 23:8 the noise floor reads 1 or 2,
+       so noise taps, which reach 4 to 9, cross the reset threshold
+       (K = 64, 4 to 8) and the leading edge can land on noise.
      - low
-     - None, because the truncation to bits 23:8 is fixed by the
-       requirements. Longer preambles or a larger threshold factor avoid it.
+     - None in the design, because the truncation is fixed by the
+       requirements. Longer preambles do not avoid it: at 15 dB a sample
+       over 64 symbols the first path is a noise tap in about 40% of
+       preambles. K = 128 found the path in 199 of 200.
      - ``edges`` (noise-only preamble), ``workload``
    * - 17. Tap 0 is wherever ``rx_valid`` rises, so the host cannot place a
        configured target tap on the path. With the target at 200, the path

@@ -103,6 +103,11 @@ clock arrival      the budgets count from the block's mean     Constraints
 reset release      each reset released on its own clock's      Clocks and
                    domain, the AHB master idle while           resets
                    ``fab_rst_n`` is low
+resets and clocks  ``fab_clk`` at 200 MHz; ``core_rst_n`` low  Clocks and
+                   for at least two ``fab_clk`` periods; at    resets
+                   least two ``fab_clk`` edges in each
+                   ``fab_rst_n`` pulse, at power-up before
+                   ``core_rst_n`` rises
 scan clocking      both clock ports driven by one 100 MHz      Test
                    tester clock, in phase, ``scan_en`` at 1
 IR share           the block takes up to 3% of the supply per  Supplies
@@ -116,18 +121,31 @@ Clocks and resets
 ``core_clk`` must reach the block at its north-east corner, next to the
 PLL. The block's own tree adds at most 350 ps of insertion delay, with at
 most 80 ps of skew over every register and SRAM clock pin. ``fab_clk``
-(200 MHz) enters on the north edge and is asynchronous to ``core_clk``; the
-block synchronizes every signal that crosses between the two.
+enters on the north edge and is asynchronous to ``core_clk``; the block
+synchronizes every signal that crosses between the two. ``fab_clk`` must
+run at 200 MHz (5 ns): timing is closed at that period, and the
+handshake's hold-off after a core reset (16 core cycles) is sized for two
+``fab_clk`` cycles of 5 ns, so a slower clock is not supported either.
 
 In scan shift both clock ports must be driven by the same 100 MHz tester
 clock, with the same phase, because chains pass between the two domains
 through lockup latches.
 
-``core_rst_n`` and ``fab_rst_n`` may be asserted at any time, without a
-clock. Each is released inside the block through a two-flop synchronizer,
-so the release needs two edges of its own clock before the logic leaves
-reset. You may reset either domain alone. The interface description gives
-the effect of each. The bus master may start a transfer in the first cycle
+``core_rst_n`` may be asserted at any time, without a clock. The fabric
+sees a core reset through a two-flop synchronizer of the internal core
+reset, so ``core_rst_n`` must stay low for at least two ``fab_clk``
+periods for the fabric always to see it: a shorter pulse resets the core
+but may end a STATUS or CIR read with OKAY and leave CTRL [2] at 0.
+``fab_rst_n`` acts only at ``fab_clk`` edges (only ``ahb_hreadyout`` and
+``ahb_hresp`` follow it at once): the enable and the configuration
+registers have synchronous resets, and the core learns of a fabric reset
+only through the synchronized enable. ``fab_clk`` must therefore give at
+least two edges while ``fab_rst_n`` is low, at power-up before
+``core_rst_n`` is released, and the fabric reset takes effect at those
+edges. Each reset is released inside the block through a two-flop
+synchronizer, so the release needs two edges of its own clock before the
+logic leaves reset. You may reset either domain alone. The interface
+description gives the effect of each. The bus master may start a transfer in the first cycle
 after ``fab_rst_n`` rises: the AHB slave holds it with ``ahb_hreadyout``
 low until its own reset has ended. While ``fab_rst_n`` is low the master
 must drive IDLE, as AHB-Lite requires.

@@ -67,7 +67,8 @@ AHB-Lite registers
 ------------------
 
 Only single 32-bit transfers (``ahb_hsize`` = 2) to word-aligned addresses
-are served, with zero wait states unless stated. Any other size, an
+are served, with zero wait states unless stated. A SEQ transfer is served
+as a single word, like NONSEQ. Any other size, an
 unmapped address, a write to a read-only register and a refused write
 complete with the two-cycle ERROR response. Reads return zero in unused
 bits.
@@ -82,7 +83,9 @@ address   name          kind  fields
 0x0008    START_FREQ    CFG   [19:0] start frequency word, signed
 0x000C    LOOP          CFG   [5:0] gain shift G
 0x0010    SEARCH        CFG   [9:0] noise window start W; [19:16] window
-                              size N; [31:24] threshold factor K
+                              size N; [31:24] threshold factor K (the
+                              reset value 64 does not find a clean path,
+                              128 does: specification, Search)
 0x0014    CAL           CFG   [15:0] calibration offset C
 0x0040 +  ANGLE0 to     CFG   [15:0] base B(s); [31:16] slope S(s),
 4 s       ANGLE15             for s = 0 to 15
@@ -104,7 +107,8 @@ STATUS fields: [2:0] core state (0 IDLE, 1 ACCUMULATE, 2 DRAIN, 3 SEARCH,
 4 REFETCH, 5 PHASE, 6 RESULT); [3] ready; [4] shadows loaded; [5] overrun
 (count not zero); [6] chain A clipped since enable and [7] chain B clipped
 since enable, read only, 0 after a core reset, in the metal-only change
-alone (below); [15:8] overrun count; [25:16] peak tap of the last search;
+alone (below); [15:8] overrun count; [25:16] peak tap of the last search,
+loaded when a search pass ends, 0 after a core reset;
 [28:26] sequence number of the last result. [31:29] read 0.
 
 Clipping flags (status ECO)
@@ -212,19 +216,22 @@ a preamble or search                  search, finishes writes in flight, returns
                                       to IDLE, gives no result
 CTRL write setting enable             the core loads the shadows, then becomes
                                       ready within 32 core cycles
-STATUS or CIR read while the core     ERROR
-is in reset, or a core reset during
-the handshake
+STATUS or CIR read while the core     ERROR; a ``core_rst_n`` pulse shorter than
+is in reset, or a core reset during   two ``fab_clk`` periods may end the read
+the handshake                         with OKAY instead (integration notes,
+                                      Clocks and resets)
 ``rx_valid`` rise while not ready     preamble dropped, overrun count + 1
 ``rx_valid`` rise while a result is   preamble dropped, overrun count + 1
 waiting
 ``rx_valid`` high through the end of  ``rx_valid`` counts as low during the
 a core reset                          reset, so the first cycle after it is a
                                       rise: the rest of the preamble is dropped
-                                      and counted, and with enable set the
-                                      shadow load two cycles later clears the
-                                      count to 0 again (it stays 1 with enable
-                                      clear)
+                                      and counted. With enable set, a rise in
+                                      the first cycle after the reset is
+                                      counted and then cleared by the shadow
+                                      load, and a rise in any later cycle
+                                      stays counted (the count stays 1 with
+                                      enable clear)
 ====================================  ============================================
 
 Resets
@@ -236,7 +243,10 @@ reset alone        effect
 ``core_rst_n``     preamble or search aborted without result; ``res_valid`` low;
                    shadows cleared and reloaded after release if enable is set;
                    overrun count and sequence number cleared; no sample accepted
-                   and no host request served until release
+                   and no host request served until release; writes in flight
+                   may be lost: the CIR holds the cut preamble's samples up to
+                   one of the last few before the reset, the same in both
+                   chains
 ``fab_rst_n``      configuration to reset values, enable cleared, so the core
                    aborts any preamble or search; the AHB slave returns to idle;
                    a STATUS or CIR request in flight is dropped

@@ -123,7 +123,12 @@ symbol k it keeps:
 
 The slip target is the peak tap of the first symbol, R = p(0). Tap 0 is
 wherever ``rx_valid`` rises, so the path can land on any tap, and the slips
-keep it where the first symbol put it.
+keep it where the first symbol put it as long as the path gives chain A's
+largest ``|I'| + |Q'|`` in every symbol, since each decision rests on one
+symbol's samples. Against 1,015 noise taps that takes about 15 dB a
+sample (about 0.2 slips a 64-symbol preamble). Below that, noise peaks
+request slips and spread the path: at 9 dB a sample about 27 slips in 64
+symbols spread it over tens of taps.
 
 After the last sample of symbol k (tap 1015) the tracker computes:
 
@@ -186,7 +191,13 @@ power is a 33-bit unsigned value.
   (truncated), with N the configured window size (0 to 8).
 * Threshold: floor(noise floor * K / 16), with K the configured 8-bit
   threshold factor. A tap crosses when its power is greater than the
-  threshold.
+  threshold. The reset value K = 64 (4.0) does not find a clean path: at
+  15 dB a sample over 64 symbols a noise tap before the peak crosses it in
+  about 40% of preambles, since after the truncation the noise floor reads
+  1 or 2 while noise taps reach 4 to 9 (without the truncation, one of the
+  63 noise taps before the peak would still cross four times the mean
+  noise power in about one preamble in five). K = 128 (8.0) found the path
+  in 199 of 200 such preambles.
 * Peak: over j = 2^N to 1015, the first tap (in pass order) with the largest
   power.
 * Leading edge: among the taps at j_peak - 63 to j_peak with j >= 2^N, the
@@ -229,7 +240,7 @@ listed in the interface description.
 Timing of the result
 ~~~~~~~~~~~~~~~~~~~~
 
-With ``res_ready`` high, ``res_valid`` rises within 1024 / L + 80 core
+Whatever ``res_ready`` does, ``res_valid`` rises within 1024 / L + 80 core
 cycles of the first cycle in which ``rx_valid`` is low, where L is the
 number of search lanes. Throughput is one sample per chain per cycle
 without stall while ``rx_valid`` is high.
@@ -403,7 +414,7 @@ size is therefore corrected to about 35,000 placed cells, and the limits
 bound the placed cells at twice that, 70,000. The routed design of
 release 1.0 (``runs/release_1_0.rst``) has 33,940 cells and 3,071 taps.
 The sign-off command reads the bound as the planned count and allows 1.5
-times it in synthesis, and the 30,111 synthesized cells meet either
+times it in synthesis, and release 1.0's 30,125 synthesized cells meet either
 reading. The shortfall against the estimate of 50,000 stays an open item,
 because no logic is added to reach a size.
 

@@ -355,7 +355,11 @@ The two clocks are asynchronous. In scan shift both are driven by one
 100 MHz tester clock. Each reset is asserted asynchronously and released
 through a two-flop synchronizer of its own domain. The fabric's synchronizer
 has a third flop beside its first stage, which tells the AHB slave that the
-port has risen before its reset ends (interface description, Resets). All
+port has risen before its reset ends (interface description, Resets). The
+slave's held flag and, through one gate, ``ahb_hreadyout`` read it in the
+cycle after the first edge, so a release at that edge leaves it the rest of
+the cycle, less the output budget, to settle; this is not analysed
+further, and the sign-off's crossing check takes it on that reason. All
 other registers have a synchronous reset or none, and only the
 synchronizers' flops stay off the scan chains. Clock gates with their test enable on
 ``scan_en`` stop the accumulators' sample and sum registers outside
@@ -376,6 +380,9 @@ configuration registers     fabric to core    held data, loaded after the
                                               synchronized enable
 host request                fabric to core    four-phase handshake, held data
 host response               core to fabric    held data of the same handshake
+fabric reset release        port to fabric    parallel first stage, read by
+                                              the AHB slave's ready (listed,
+                                              not verified)
 ==========================  ================  ===============================
 
 Floorplan

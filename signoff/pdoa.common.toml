@@ -32,6 +32,14 @@ names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "every transfer is served alike: HTRANS[1] alone tells an active one, and burst and protection change nothing"
 
 # crossings between core_clk and fab_clk
+# the fabric reset's parallel first stage tells the AHB slave of the release; the slave's
+# ready needs it in the cycle after the first edge, so it is listed on its reason
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+to = ["u_fab_reset_sync.release_seen"]
+reason = "the parallel first stage of the fabric reset synchronizer feeds the AHB slave's held flag and, through one gate, ahb_hreadyout: a transfer taken at the first fab_clk edge after the port rises must see ready low at the next edge, and one taken at an edge in the reset must see it high, so the output needs the edge's sample in that cycle; a first stage made metastable by a release at that edge has the rest of the cycle less the 2.25 ns output budget to settle, which is not analysed further; the testbench checks both cases and resets again over a held transfer"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]

@@ -9,15 +9,18 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 # Configurations
-# pdoa is release 1.0. pdoa-compact is the same design on a smaller die:
-# it starts from release 1.0's synthesized netlist and has its own flow
-# settings, build folder and sign-off configurations. pdoa-lp is the
-# low-power version of release 2.0, with release 1.3's function and a
-# clock gate at each macro: it synthesizes patched copies of the RTL and
-# has its own settings and build folder. make CONFIG=NAME builds one; make
-# signoff and make handoff take all three.
+# pdoa is release 1.0's design from rtl/. pdoa-compact is the same design
+# on a smaller die: it starts from pdoa's synthesized netlist and has its
+# own flow settings, build folder and sign-off configurations. pdoa-lp is
+# the low-power version, with release 1.3's function and a clock gate at
+# each macro: it synthesizes patched copies of the RTL and has its own
+# settings and build folder. make CONFIG=NAME builds one. make signoff and
+# make handoff take the two that this tree lays out and signs off,
+# pdoa-compact and pdoa-lp; release 1.0's layout, its status ECO, spare
+# base and metal-only change are built at their releases' commits.
 CONFIGS := pdoa pdoa-compact pdoa-lp
 LP_CONFIG := pdoa-lp
+SIGNOFF_CONFIGS := pdoa-compact pdoa-lp
 SYNTH_CONFIGS := $(BLOCK) $(LP_CONFIG)
 CONFIG ?= $(BLOCK)
 ifeq ($(filter $(CONFIG),$(CONFIGS)),)
@@ -68,7 +71,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tb/tb.mk
 
-.PHONY: all synth floorplan place cts route final sources unit-areas congestion-map signoff-config handoff handoff-sdc clock-tree signoff signoff-released signoff-lp-chain signoff-status routed-picture early equiv check-constraints check-floorplan vt-mix picture ci ci-derivative ci-status test clean FORCE
+.PHONY: all synth floorplan place cts route final sources unit-areas congestion-map signoff-config handoff handoff-sdc clock-tree signoff signoff-rtl signoff-lp-chain signoff-status routed-picture early equiv check-constraints check-floorplan vt-mix picture ci ci-derivative ci-status test clean FORCE
 all: place
 
 # Synthesis
@@ -248,26 +251,22 @@ clock-tree: $(FINAL_DEF)
 	  grep "^clock-tree:" $(FINAL_DIR)/clock_tree_$$corner.log; \
 	done; exit $$failed
 
-# Sign-off from a clean checkout: the released designs and the low-power
-# version side by side. The released designs take synthesis and release
-# 1.0's layout up to its leakage ECO, the status ECO, the spare base and
-# the metal-only change, one after the other, then each configuration and
-# the three later layouts side by side, each with the whole flow, the
-# command and the project's own checks of its layouts; the checks of the
-# RTL run with release 1.0's. The low-power version has its own synthesis,
-# flow, leakage recovery and checks. Each side also takes the power over
-# the preambles of its last layout: release 1.3's metal-only change and
-# the low-power version's leakage recovery.
+# Sign-off from a clean checkout of the two designs that this tree lays
+# out, side by side after synthesis of release 1.0's RTL, from whose
+# netlist the derivative starts: each with its whole flow, the project's
+# own checks of its layouts and the command on its closed layout, then the
+# same for its leakage recovery. The low-power version then takes the
+# power over the preambles of its recovery. The simulations of the RTL
+# (four-state, latency and the saturation run) run beside them. At most
+# three sign-off runs are in memory at once.
 signoff:
-	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-released signoff-lp-chain THREADS=$(THREADS); \
-	  status=$$?; echo "signoff: every configuration finished with status $$status"; exit $$status
+	@status=0; $(MAKE) --no-print-directory synth || status=1; \
+	  $(MAKE) --no-print-directory -k -j 3 --output-sync=recurse signoff-rtl signoff-pdoa-compact signoff-lp-chain \
+	    THREADS=$(THREADS) || status=1; \
+	  echo "signoff: every configuration finished with status $$status"; exit $$status
 
-signoff-released:
-	@$(MAKE) --no-print-directory synth
-	@$(MAKE) --no-print-directory final eco $(ECO_DIR)/$(BLOCK)_scan_chains.txt CONFIG=$(BLOCK) THREADS=$(THREADS)
-	@$(MAKE) --no-print-directory status-eco spare-base metal-eco CONFIG=$(BLOCK) THREADS=$(THREADS)
-	@$(MAKE) --no-print-directory -k -j 6 --output-sync=recurse $(addprefix signoff-,$(filter-out $(LP_CONFIG),$(CONFIGS))) \
-	  signoff-status signoff-spare signoff-metal preamble-metal THREADS=$(THREADS)
+signoff-rtl:
+	@$(MAKE) --no-print-directory -k xcheck latency test-long THREADS=$(THREADS)
 
 signoff-lp-chain:
 	@status=0; $(MAKE) --no-print-directory signoff-$(LP_CONFIG) THREADS=$(THREADS) || status=1; \
@@ -276,8 +275,9 @@ signoff-lp-chain:
 $(addprefix signoff-,$(CONFIGS)): signoff-%:
 	@$(MAKE) --no-print-directory signoff-config CONFIG=$* THREADS=$(THREADS)
 
-# The status ECO starts from release 1.0's leakage ECO, which the step
-# before builds, so it runs beside the configurations
+# The sign-offs of the status ECO, the spare base and the metal-only
+# change, outside make signoff: each is a step on release 1.0's layout, and
+# they are built and signed off at release 1.3's commit (README)
 signoff-status:
 	@$(MAKE) --no-print-directory status-signoff CONFIG=$(BLOCK) THREADS=$(THREADS)
 
@@ -426,10 +426,7 @@ $(HANDOFF_VT): $(LEAKAGE_REPORT)
 	  echo; sed 's/^leakage: //' $(LEAKAGE_REPORT); } > $@
 
 handoff:
-	@for config in $(CONFIGS); do $(MAKE) --no-print-directory handoff-config CONFIG=$$config || exit 1; done
-	@$(MAKE) --no-print-directory handoff-status CONFIG=$(BLOCK)
-	@$(MAKE) --no-print-directory handoff-spare CONFIG=$(BLOCK)
-	@$(MAKE) --no-print-directory handoff-metal CONFIG=$(BLOCK)
+	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory handoff-config CONFIG=$$config || exit 1; done
 
 handoff-config: $(HANDOFF_FILES) $(HANDOFF_SDC_CHECKS) check-lvs-netlist scan-sim-handoff
 	@cd $(HANDOFF_DIR) && for file in $(notdir $(HANDOFF_FILES)); do \

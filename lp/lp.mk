@@ -72,13 +72,13 @@ ci-lp: $(LP_DIR)/patched $(METAL_DIR)/patched
 	@signoff run signoff/$(LP_CONFIG).toml --only lock,design,bench -j $(THREADS) --out build/signoff/$(LP_CONFIG)-sources
 
 # Power and static drop over the four preambles alone, from the first
-# sample to the last result, for release 1.3's metal-only change and the
-# low-power version's leakage recovery, each on a configuration of its own
-# with that power window
+# sample to the last result, for the low-power version's leakage recovery,
+# on a configuration of its own with that power window. preamble-metal
+# does the same for release 1.3's metal-only change, at a commit that
+# builds release 1.3 (README).
 .PHONY: preamble-power preamble-metal preamble-lp
 
-preamble-power:
-	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse preamble-metal preamble-lp THREADS=$(THREADS)
+preamble-power: preamble-lp
 
 preamble-metal:
 	@$(MAKE) --no-print-directory metal-eco CONFIG=$(BLOCK) THREADS=$(THREADS)

@@ -19,37 +19,37 @@ pdoa,wire_length_um,180734
 pdoa-compact,bench_lanes,4
 pdoa-compact,bench_latency_cycles,302
 pdoa-compact,bench_samples_per_cycle,1
-pdoa-compact,cell_area_um2,5311.19
+pdoa-compact,cell_area_um2,5344.33
 pdoa-compact,core_area_um2,15769.7
 pdoa-compact,die_area_um2,16880.1
 pdoa-compact,excepted_endpoints,1296
 pdoa-compact,exceptions,10
-pdoa-compact,hold_slack_ns,0.014186
+pdoa-compact,hold_slack_ns,0.01241
 pdoa-compact,max_delays_ns,1
 pdoa-compact,period_ns,1
-pdoa-compact,power_mw,34.2576
+pdoa-compact,power_mw,34.2048
 pdoa-compact,result_latency_margin,-34
-pdoa-compact,setup_slack_ns,0.033099
-pdoa-compact,synth_cells,30125
+pdoa-compact,setup_slack_ns,0.026824
+pdoa-compact,synth_cells,30449
 pdoa-compact,timed_endpoints,27120
-pdoa-compact,wire_length_um,179837
+pdoa-compact,wire_length_um,176906
 pdoa-compact-eco,bench_lanes,4
 pdoa-compact-eco,bench_latency_cycles,302
 pdoa-compact-eco,bench_samples_per_cycle,1
-pdoa-compact-eco,cell_area_um2,5311.19
+pdoa-compact-eco,cell_area_um2,5344.33
 pdoa-compact-eco,core_area_um2,15769.7
 pdoa-compact-eco,die_area_um2,16880.1
 pdoa-compact-eco,excepted_endpoints,1296
 pdoa-compact-eco,exceptions,10
-pdoa-compact-eco,hold_slack_ns,0.014323
+pdoa-compact-eco,hold_slack_ns,0.012498
 pdoa-compact-eco,max_delays_ns,1
 pdoa-compact-eco,period_ns,1
-pdoa-compact-eco,power_mw,34.209
+pdoa-compact-eco,power_mw,34.1507
 pdoa-compact-eco,result_latency_margin,-34
-pdoa-compact-eco,setup_slack_ns,0.020736
-pdoa-compact-eco,synth_cells,30125
+pdoa-compact-eco,setup_slack_ns,0.020862
+pdoa-compact-eco,synth_cells,30449
 pdoa-compact-eco,timed_endpoints,27120
-pdoa-compact-eco,wire_length_um,179837
+pdoa-compact-eco,wire_length_um,176906
 pdoa-eco,bench_lanes,4
 pdoa-eco,bench_latency_cycles,302
 pdoa-eco,bench_samples_per_cycle,1
@@ -70,37 +70,37 @@ pdoa-eco,wire_length_um,180734
 pdoa-lp,bench_lanes,4
 pdoa-lp,bench_latency_cycles,302
 pdoa-lp,bench_samples_per_cycle,1
-pdoa-lp,cell_area_um2,5363.02
+pdoa-lp,cell_area_um2,5340.92
 pdoa-lp,core_area_um2,21253.2
 pdoa-lp,die_area_um2,22539.3
 pdoa-lp,excepted_endpoints,1296
 pdoa-lp,exceptions,10
-pdoa-lp,hold_slack_ns,0.003887
+pdoa-lp,hold_slack_ns,0.013021
 pdoa-lp,max_delays_ns,1
 pdoa-lp,period_ns,1
-pdoa-lp,power_mw,14.6177
+pdoa-lp,power_mw,14.7147
 pdoa-lp,result_latency_margin,-34
-pdoa-lp,setup_slack_ns,0.028961
-pdoa-lp,synth_cells,30161
-pdoa-lp,timed_endpoints,27238
-pdoa-lp,wire_length_um,184128
+pdoa-lp,setup_slack_ns,0.041314
+pdoa-lp,synth_cells,30228
+pdoa-lp,timed_endpoints,27242
+pdoa-lp,wire_length_um,186944
 pdoa-lp-eco,bench_lanes,4
 pdoa-lp-eco,bench_latency_cycles,302
 pdoa-lp-eco,bench_samples_per_cycle,1
-pdoa-lp-eco,cell_area_um2,5363.02
+pdoa-lp-eco,cell_area_um2,5340.92
 pdoa-lp-eco,core_area_um2,21253.2
 pdoa-lp-eco,die_area_um2,22539.3
 pdoa-lp-eco,excepted_endpoints,1296
 pdoa-lp-eco,exceptions,10
-pdoa-lp-eco,hold_slack_ns,0.004275
+pdoa-lp-eco,hold_slack_ns,0.013041
 pdoa-lp-eco,max_delays_ns,1
 pdoa-lp-eco,period_ns,1
-pdoa-lp-eco,power_mw,14.5842
+pdoa-lp-eco,power_mw,14.6763
 pdoa-lp-eco,result_latency_margin,-34
-pdoa-lp-eco,setup_slack_ns,0.020529
-pdoa-lp-eco,synth_cells,30161
-pdoa-lp-eco,timed_endpoints,27238
-pdoa-lp-eco,wire_length_um,184128
+pdoa-lp-eco,setup_slack_ns,0.021608
+pdoa-lp-eco,synth_cells,30228
+pdoa-lp-eco,timed_endpoints,27242
+pdoa-lp-eco,wire_length_um,186944
 pdoa-metal-eco,bench_lanes,4
 pdoa-metal-eco,bench_latency_cycles,302
 pdoa-metal-eco,bench_samples_per_cycle,1

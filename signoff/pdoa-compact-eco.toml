@@ -18,8 +18,8 @@ start = "$build/final/pdoa.def"
 keep = ["pins", "outline", "placement", "clock_tree"]
 reason = "the ECO changes the masters of logic cells in place, to flavors of the same function and footprint, and leaves the pins, the outline, every cell's place and the clock tree's cells as they were"
 
-# the ECO may not raise leakage above the closed derivative's, 1.0755 mW at TT with the SRAMs' 1.031 mW (its whole
-# sign-off run of 1ea41aa)
+# the ECO may not raise leakage above the closed derivative's, 1.0717 mW at TT with the SRAMs' 1.031 mW (its whole
+# sign-off run on the mended RTL, df8b29f)
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.0756
+max = 1.0718

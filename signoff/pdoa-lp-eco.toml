@@ -18,8 +18,8 @@ start = "$build/final/pdoa.def"
 keep = ["pins", "outline", "placement", "clock_tree"]
 reason = "the recovery changes the masters of logic cells in place, to flavors of the same function and footprint, and leaves the pins, the outline, every cell's place and the clock tree's cells, the macro clock gates included, as they were"
 
-# the recovery may not raise leakage above the closed layout's, 1.0635 mW
-# at TT with the SRAMs (pdoa-lp's record run)
+# the recovery may not raise leakage above the closed layout's, 1.0670 mW
+# at TT with the SRAMs (pdoa-lp's record run on the mended RTL, df8b29f)
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.0635
+max = 1.0670

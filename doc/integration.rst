@@ -7,15 +7,35 @@ unit on its east edge, and it is configured from the fabric over AHB-Lite on
 its north edge. These notes list what you need to place, connect and time
 the block at the chip level.
 
+Fabric reset mend
+-----------------
+
+The AHB slave of releases 1.0 to 1.3 can show ``ahb_hreadyout`` low while
+``fab_rst_n`` is low, which AHB-Lite forbids a slave in reset: at the
+first ``fab_clk`` edge of a fabric reset that falls while a transfer held
+over the previous release waits, at the edge after a transfer offered in
+the reset, and at power-up until the first ``fab_clk`` edge, where a
+four-state simulation sees it unknown. The compact derivative and the
+low-power version that this repository now builds carry the mend: the
+slave shows ready and OKAY from the assertion of ``fab_rst_n`` on
+(interface specification, Resets). Nothing else changes at the pins.
+Their layouts are new, so take every view of them from their own folders,
+``build/pdoa-compact/eco/`` and ``build/pdoa-lp/eco/``; the views of
+releases 1.0 to 1.3 are built at their commits. With a released design,
+keep the bus master in reset with the block, so that it samples no
+``ahb_hreadyout`` during a fabric reset.
+
 Views
 -----
 
 ``make handoff`` builds the views that go to chip integration from a clean
 checkout. They are taken from the layout after the leakage recovery ECO,
 which is the database at the final Vt mix. None of them is committed, and
-``build/pdoa/eco/manifest.txt`` lists each file with its size and SHA-256
-sum. The views of release 1.0 (commit e0f4976) are listed with their sums
-in ``runs/release_1_0.rst``.
+each folder's ``manifest.txt`` lists each file with its size and SHA-256
+sum. The table names release 1.0's folder; this repository now builds the
+same views for the compact derivative and the low-power version, with
+the mend. The views of release 1.0 (commit e0f4976) are listed with their
+sums in ``runs/release_1_0.rst``.
 
 ==================  ========================================  ===========================
 view                file (in ``build/pdoa/eco/``)             use
@@ -373,15 +393,16 @@ assumed             straps a rail             on 7 M9 straps a rail
 ==================  ========================  ========================
 
 The derivative's clock trees are shorter. Take its insertion from the
-table below (ECO layout of the derivative, measured by the clock-tree
-script in its record run over every register and SRAM clock pin):
+table below (the derivative's leakage recovery layout with the fabric
+reset mend, measured by the clock-tree script in run 60 over every
+register and SRAM clock pin; release 1.1's figures are in its run records):
 
 =======  ======================  ======================  ===================
 corner   ``core_clk`` (ps)       ``fab_clk`` (ps)        ``core_clk`` SRAMs
 =======  ======================  ======================  ===================
-SS       185.3 to 207.2          203.7 to 210.8          193.1 to 197.4
-TT       140.4 to 155.1          149.1 to 156.0          142.6 to 146.6
-FF       114.8 to 126.2          117.3 to 124.8          114.8 to 119.3
+SS       181.6 to 215.1          189.6 to 195.0          190.6 to 205.4
+TT       135.5 to 157.6          140.3 to 145.0          140.5 to 150.0
+FF       109.6 to 128.4          111.2 to 116.7          112.7 to 119.1
 =======  ======================  ======================  ===================
 
 The pins keep their edges and order, so a chip that was planned around
@@ -579,8 +600,9 @@ FF       120.4 to 143.4          115.9 to 125.8          122.9 to 131.2
 Release 2.0: the low-power version
 ----------------------------------
 
-Release 2.0 hands off the low-power version's leakage recovery,
-``pdoa-lp-eco``, built in ``build/pdoa-lp/eco/``. It is a new
+Release 2.0 will hand off the low-power version's leakage recovery,
+``pdoa-lp-eco``, built in ``build/pdoa-lp/eco/``, with the fabric reset
+mend. It is a new
 implementation of release 1.3's function: its ports, their edges, order
 and shapes, the outline (die 22,539 um2), the grid and its supply pins,
 the bumps, the clocks, modes, scan ports and every timing budget are
@@ -592,14 +614,14 @@ tree and routing are its own.
 
 For chip integration, the following changes:
 
-* Power. The sign-off's power on the workload at TT is 14.58 mW, against
+* Power. The sign-off's power on the workload at TT is 14.68 mW, against
   34.26 mW for release 1.3 (the figures by group follow). The saving comes
   from the macros' clock pins, which the macro's abstract view charges at
   every clock edge: gated, each is charged only in the cycles of its own
   accesses, 9.0% of the workload's cycles. Over the four preambles alone,
   from the first sample to the last result (530 to 34,347 ns), the
-  version draws 25.33 mW against 35.82 mW, and its static drop is 0.88%
-  on VDD and 0.91% on VSS against 1.46% and 1.41%. A compiled macro whose
+  version draws 25.37 mW against 35.82 mW, and its static drop is 0.86%
+  on VDD and 0.92% on VSS against 1.46% and 1.41%. A compiled macro whose
   clock energy already follows its enable would save less: budget the
   chip's power from the compiled macro's own data.
 * The views. Take every view from ``build/pdoa-lp/eco/``, because each is
@@ -609,10 +631,10 @@ For chip integration, the following changes:
   macro's gate hangs on a tree net near it, so the latencies are release
   2.0's own (below). The insertion of ``core_clk`` ends earlier than in
   release 1.3.
-* The spare cells. The version has 35 clusters, 455 spare cells, placed
+* The spare cells. The version has 37 clusters, 481 spare cells, placed
   by its own flow (see Spare cells of release 2.0 below).
-* The scan chains hold 6,557 flops with the 35 spare flops, seven chains
-  of 546 and five of 547. Regenerate the test patterns from this
+* The scan chains hold 6,559 flops with the 37 spare flops, seven chains
+  of 547 and five of 546. Regenerate the test patterns from this
   layout's scan chain description.
 
 =============================  ===============  ===============  =====================
@@ -621,18 +643,19 @@ power at TT on the workload    release 1.3      release 2.0      change
                                change)          recovery)
 =============================  ===============  ===============  =====================
 macros                         30.60 mW         11.02 mW         clock pins gated
-clock tree                     1.06 mW          0.94 mW
-registers (sequential)         1.75 mW          1.74 mW
-other logic (combinational)    0.86 mW          0.89 mW
+clock tree                     1.06 mW          1.02 mW
+registers (sequential)         1.75 mW          1.75 mW
+other logic (combinational)    0.86 mW          0.88 mW
 leakage (within the above)     1.05 mW          1.05 mW
-total                          34.26 mW         14.58 mW         goal at most 15.5 mW
+total                          34.26 mW         14.68 mW         goal at most 15.5 mW
 =============================  ===============  ===============  =====================
 
 The groups are the sign-off's macro, clock, sequential and combinational
 figures, which add up to the total; leakage is counted within them too.
 Release 1.3's come from its configuration's power check run alone on this
-commit's build, equal in total to its record (34.26 mW), and release
-2.0's from the recovery's record run (``runs/low_power.rst``).
+commit's build (343728d), equal in total to its record (34.26 mW), and
+release 2.0's from the recovery's sign-off with the mend (run 60,
+``runs/fabric_reset.rst``).
 
 Clock insertion of release 2.0, over every register and SRAM clock pin,
 the SRAM pins counted through their gates (``make clock-tree`` on the
@@ -641,16 +664,16 @@ recovery's layout):
 =======  ======================  ======================  ===================
 corner   ``core_clk`` (ps)       ``fab_clk`` (ps)        ``core_clk`` SRAMs
 =======  ======================  ======================  ===================
-SS       170.2 to 205.7          181.2 to 190.4          170.2 to 176.1
-TT       131.5 to 154.9          133.6 to 141.1          131.5 to 138.4
-FF       108.7 to 126.9          106.0 to 113.3          111.5 to 118.7
+SS       160.0 to 219.7          207.5 to 216.5          160.0 to 195.6
+TT       124.2 to 166.3          153.2 to 160.7          124.2 to 151.6
+FF       104.6 to 136.7          121.8 to 128.8          104.6 to 128.2
 =======  ======================  ======================  ===================
 
 ``make handoff`` builds the version's views beside the others, with the
 same names, and checks them as it checks release 1.0's: the LVS netlist
 against the layout, the scan shift through the chain description, and
 each plain constraint file against the block's own constraints. Besides
-release 1.0's views, the folder holds ``spare_cells.txt``, the 455 spares
+release 1.0's views, the folder holds ``spare_cells.txt``, the 481 spares
 at their places in this layout (name, cell type, x and y of the lower left
 corner in um), and ``manifest.txt`` with the size and SHA-256 sum of every
 file.
@@ -659,9 +682,10 @@ Spare cells of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clusters have release 1.3's recipe and names (see Spare cells above),
-``spare_NN_KIND`` with NN from 00 to 34, but lie where this version's
-logic is: 13 in the middle band between the bank rows and 22 east of the
-banks, none at a channel mouth. 31 spare flops are on ``core_clk`` and
-four, in clusters 21, 22, 28 and 34 by the AHB slave, on ``fab_clk``. A
+``spare_NN_KIND`` with NN from 00 to 36, but lie where this version's
+logic is: 12 in the middle band between the bank rows, one at the south
+mouth of a pin channel and 24 east of the banks. 33 spare flops are on
+``core_clk`` and four, in clusters 22, 23, 29 and 30 by the AHB slave, on
+``fab_clk``. A
 fix made for release 1.3's spare base does not carry over: its cones,
 spares and wires were found on that layout.

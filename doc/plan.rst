@@ -1317,7 +1317,7 @@ of its own, ``pdoa_macro_clock_gate``, which holds one
   The scan shift simulation of the netlists takes the kit's cell model.
 
 The enable has the whole cycle up to the gate's latch: its setup at SS is
-+170 ps or more on the leakage recovery's layout, so no enable needs to be
++157 ps or more on the leakage recovery's layout, so no enable needs to be
 registered an edge earlier.
 
 Clock tree
@@ -1333,7 +1333,7 @@ creates no buffer. Once the register tree stands:
    BUFx16f, because the far banks' gates hang on those levels' nets with
    long wires. With the sizes that the tree builder chose, the search
    below left two far banks 28 and 30 ps after their sum registers (in
-   its estimate); two buffers changed size.
+   its estimate); on the current layout four buffers change size.
 #. Each chain's sum registers' mean arrival on this tree, less a margin
    of 5 ps for the estimate, is the mark of its four macros.
 #. Each gate's candidates are the input and output nets of the tree's
@@ -1354,39 +1354,48 @@ after its sum registers once the later gates had loaded its feed. A gate
 75 um from its pin gave the pin 66 ps of slew at TT, and a bank 57 ps
 ahead of its sum registers widened the skew at SS to 77.5 ps.
 
-On the layout the search settles in 8 trials with no lateness. Every macro
-is clocked 7 to 12 ps before its chain's sum registers at SS (clock
+On the current layout (with the fabric reset mend) the search stops at
+its limit of 3,000 trials with 26.3 ps of lateness in its estimate: the
+gates' loads put chain B's sum registers 7.9 ps later than the tree
+without gates, and bank B3's gate hangs on a leaf net that clocks it well
+ahead of them. A stronger size of that leaf's buffer (BUFx16f) then takes
+the lateness to 24.9 ps. On the routed layout every macro is still
+clocked before its chain's sum registers at SS, by 5.2 to 43.2 ps (clock
 latencies as the clock-tree check takes them, midway between the early
 and the late edge):
 
 =====  ===============  ==============  =================  ===========
 bank   release 1.0      release 2.0     sum registers,     gate's
-       (``pdoa-eco``)   (``pdoa-lp-``   release 2.0        feed
+       (``pdoa-eco``)   (``pdoa-lp-``   release 2.0        slew, SS
                         ``eco``)
 =====  ===============  ==============  =================  ===========
-A0     208.0 ps         172.2 ps        182.4 ps           level 1
-A1     207.6 ps         171.8 ps        182.4 ps           level 1
-A2     208.5 ps         170.2 ps        182.4 ps           a leaf
-A3     199.8 ps         170.3 ps        182.4 ps           a leaf
-B0     207.9 ps         173.5 ps        183.4 ps           level 1
-B1     207.9 ps         173.3 ps        183.4 ps           level 1
-B2     213.6 ps         176.1 ps        183.4 ps           level 1
-B3     213.7 ps         175.7 ps        183.4 ps           level 1
+A0     208.0 ps         189.3 ps        194.5 ps           38.2 ps
+A1     207.6 ps         187.8 ps        194.5 ps           28.9 ps
+A2     208.5 ps         186.5 ps        194.5 ps           36.3 ps
+A3     199.8 ps         186.9 ps        194.5 ps           41.6 ps
+B0     207.9 ps         195.6 ps        203.2 ps           29.2 ps
+B1     207.9 ps         195.6 ps        203.2 ps           29.2 ps
+B2     213.6 ps         184.4 ps        203.2 ps           37.2 ps
+B3     213.7 ps         160.0 ps        203.2 ps           28.7 ps
 =====  ===============  ==============  =================  ===========
 
-The edges are not release 1.0's: the stronger upper levels make the whole
-tree about 20 ps faster (insertion 205.7 ps at SS against 224.6 ps), and
-the macros stay before their sum registers, where release 1.0 clocked five
-of them up to 4.9 ps after theirs. Both loop margins are kept or widened,
-as the run record shows with the paths: the read half of the loop, from a
-macro's clock pin to the sum and saturation registers, has +22.7 ps of
-setup at SS after the leakage recovery, and the macros' write data +23.6
-ps of hold at FF (release 1.0 on the same timer: +15.8 ps and +17.7 ps).
+The edges are not release 1.0's: the stronger upper levels make the tree
+faster at the macros, and the macros stay before their sum registers,
+where release 1.0 clocked five of them up to 4.9 ps after theirs. Both
+loop margins are kept or widened (``make macro-clock``): the read half of
+the loop, from a macro's clock pin to the sum and saturation registers,
+has +25.2 ps of setup at SS after the leakage recovery, and the macros'
+write data +20.5 ps of hold at FF (release 1.0 on the same timer: +15.8
+ps and +17.7 ps). At FF six banks are 0.5 to 2.4 ps after their sum
+registers, with their write data hold +23.5 ps or more. An earlier
+layout, before the mend, settled in 8 trials with no lateness and
+clocked every macro 7 to 12 ps before its sum registers
+(``runs/low_power.rst``).
 
 The clock-tree check counts the macro pins through their gates, as the
-sign-off's clocks check does. Skew is 35.5, 23.4 and 18.2 ps at SS, TT and
-FF, insertion 205.7 ps at SS, and the largest slew at a macro pin 31.3 ps
-at TT.
+sign-off's clocks check does. Skew is 59.7, 42.1 and 32.1 ps at SS, TT and
+FF, widened by bank B3's early edge, insertion 219.7 ps at SS, and the
+largest slew at a macro pin 33.1 ps at TT.
 
 Routing and leakage recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1400,9 +1409,9 @@ The leakage recovery (``pdoa-lp-eco``) is release 1.0's step with two
 floors of its own: paths leaving a macro's clock pin keep at least
 +22.6 ps of setup at SS, and paths into a macro's write data at least
 +15.0 ps of hold at FF, or their slack before the recovery where that is
-lower. It moves 2,762 cells from LVT to RVT, 814 from SLVT to RVT and 320
-from SLVT to LVT, and standard-cell leakage at TT falls from 22.853 uW to
-12.081 uW, with 91.8% RVT and 1.9% SLVT (release 1.0's recovery: 90.6% and
+lower. It moves 3,453 cells from LVT to RVT, 876 from SLVT to RVT and 318
+from SLVT to LVT, and standard-cell leakage at TT falls from 26.052 uW to
+12.866 uW, with 91.3% RVT and 2.0% SLVT (release 1.0's recovery: 90.6% and
 2.4%).
 
 Spare cells
@@ -1413,14 +1422,14 @@ the same 13-cell cluster recipe and grid rule (Spare cells and a
 metal-only change), but the flow places them itself, on the first
 placement and before the scan chains and the clock tree:
 
-* ``scripts/spare_grid.py`` finds 35 tiles of 18 um with at least 120
-  logic cells on the first placement, at an offset of (2, 4) um. Each
-  gets a cluster at the mean of its logic cells, 455 spare cells in all,
+* ``scripts/spare_grid.py`` finds 37 tiles of 18 um with at least 120
+  logic cells on the first placement, at an offset of (2, 8) um. Each
+  gets a cluster at the mean of its logic cells, 481 spare cells in all,
   which legalization moves to free sites nearby.
 * Every input of a cluster is held by the cluster's one tie cell. Repair
   would otherwise give each input a tie cell of its own, 576 more in all
   on the first layout, so the tie nets are kept from repair.
-* The spare flops are ordinary sinks of ungated leaves, 31 on
+* The spare flops are ordinary sinks of ungated leaves, 33 on
   ``core_clk`` and, for the four clusters nearest the fabric's flops, 4
   on ``fab_clk``. The chains are stitched by place with them in the
   chains of their domain, and the 12 chains hold 546 or 547 flops.

@@ -114,18 +114,18 @@ run  configuration    result                                         time
 
 Setup and hold by mode and corner (sign-off, worst path of each):
 
-=========  ==========================  ==========================
-check      ``pdoa-lp``                 ``pdoa-lp-eco``
-=========  ==========================  ==========================
-setup      +29.0 ps (func, SS),        +20.5 ps (func, SS),
-           a search path               a tracker path
-hold func  +36.0 SS, +24.5 TT,         +44.2 SS, +28.6 TT,
-           +16.0 FF ps                 +16.3 FF ps
-hold       +20.9 SS, +10.3 TT,         +35.7 SS, +16.3 TT,
-shift      +3.9 FF ps (``scan_in[4]``)  +5.1 FF ps (``scan_in[0]``)
-removal    +4.35 ps (shift, FF,        +4.3 ps (shift, FF,
-           ``core_rst_n``)             ``core_rst_n``)
-=========  ==========================  ==========================
+=========  ==============================  ==========================
+check      ``pdoa-lp``                     ``pdoa-lp-eco``
+=========  ==============================  ==========================
+setup      +29.0 ps (func, SS),            +20.5 ps (func, SS),
+           a search path                   a tracker path
+hold func  +36.0 SS, +24.5 TT,             +44.2 SS, +28.6 TT,
+           +16.0 FF ps                     +16.3 FF ps
+hold       +20.9 SS, +10.3 TT,             +35.7 SS, +16.3 TT,
+shift      +3.9 FF ps (``scan_in[4]``)     +5.1 FF ps (``scan_in[0]``)
+removal    +4.35 ps (shift, FF,            +4.3 ps (shift, FF,
+           ``core_rst_n``)                 ``core_rst_n``)
+=========  ==============================  ==========================
 
 Power by group at TT on the workload (the sign-off's figures, mW; the
 macro, clock, sequential and combinational groups add up to the total and
@@ -307,7 +307,8 @@ kept their flavor.
 Pictures
 --------
 
-``runs/pdoa-lp_gates_placed.png`` (the placed layout of run 50, before
-the clock tree moved the gates) and ``runs/pdoa-lp_gates_routed.png``
-(its recovery): macros dark blue, spare cells red, the eight macro clock
-gates orange.
+``runs/pdoa-lp_gates_placed.png`` (the placed layout, before the clock
+tree moved the gates) and ``runs/pdoa-lp_gates_routed.png`` (its
+recovery): macros dark blue, spare cells red, the eight macro clock gates
+orange. They now show the layout with the fabric reset mend (runs 58 and
+59, ``fabric_reset.rst``); run 50's pictures are in the tree at c1d3803.

@@ -163,6 +163,25 @@ run  change                          stage reached   setup SS  TNS        hold F
 54   the low-power version and       sign-off        +29.0 /   0          +3.9 / +4.3     0         0      5,363.0 um2, 52.1%
      its recovery, and the                           +20.5                (shift, FF,
      recovery's hand-off                                                  sign-off)
+55   release 1.0's configuration     routed; its     +19.4     0          +14.9 (flow)    0         0      5,319.6 um2, 51.9%
+     with the fabric reset mend      recovery        (flow)
+                                     stopped at its
+                                     setup floor
+56   the compact derivative with     sign-off        +26.8     0          +12.4 (shift,   0         0      5,344.3 um2, 70.0%
+     the mend, writing its record    (crossings                           FF, sign-off)
+                                     failed)
+57   its recovery, writing its       sign-off        +20.9     0          +12.5 (shift,   0         0      5,344.3 um2, 70.0%
+     record                                                               FF, sign-off)
+58   the low-power version with      sign-off        +41.3     0          +13.0 (shift,   0         0      5,340.9 um2, 52.0%
+     the mend, writing its record    (crossings                           FF, sign-off)
+                                     failed)
+59   its recovery, writing its       sign-off        +21.6     0          +13.0 (shift,   0         0      5,340.9 um2, 52.0%
+     record                                                               FF, sign-off)
+60   both designs with the mend,     sign-off        +26.8 /   0          +12.4 / +12.5   0         0      the derivative's
+     6651463, --release: four        (all passed)    +20.9 /              / +13.0 /                        and the
+     configurations                                  +41.3 /              +13.0 (shift,                    low-power
+                                                     +21.6                FF, sign-off)                    version's, as 56
+                                                                                                           to 59
 ===  ==============================  ==============  ========  =========  ==============  ========  =====  ==================
 
 The records of the decisive runs are ``bank_pin_access.rst`` (runs 1 to
@@ -176,4 +195,6 @@ compact derivative), ``release_1_1.rst`` (runs 18 to 21),
 ``release_1_2.rst`` (runs 26 to 30), ``spare_metal.rst`` (runs 31 to
 37, the spare base and the metal-only change), ``release_1_3.rst``
 (run 38), ``low_power.rst`` (runs 39 to 52, the low-power version of
-release 2.0) and ``release_2_0.rst`` (runs 53 and 54).
+release 2.0), ``release_2_0.rst`` (runs 53 and 54) and
+``fabric_reset.rst`` (runs 55 to 60, the layouts with the fabric reset
+mend).

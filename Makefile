@@ -257,8 +257,9 @@ clock-tree: $(FINAL_DEF)
 # own checks of its layouts and the command on its closed layout, then the
 # same for its leakage recovery. The low-power version then takes the
 # power over the preambles of its recovery. The simulations of the RTL
-# (four-state, latency and the saturation run) run beside them. At most
-# three sign-off runs are in memory at once.
+# (four-state, latency and the saturation run) run beside them. Each side
+# signs off one layout at a time, so at most two sign-off runs are in
+# memory at once.
 signoff:
 	@status=0; $(MAKE) --no-print-directory synth || status=1; \
 	  $(MAKE) --no-print-directory -k -j 3 --output-sync=recurse signoff-rtl signoff-pdoa-compact signoff-lp-chain \

@@ -159,4 +159,5 @@ low-power version's folder also holds ``spare_cells.txt`` (481 cells);
 the manifests list 16 and 17 files.
 
 The landing checks (``.ci/run``, with an empty HOME) passed on a clean
-clone of bbc2427 in 10 min 31 s, while runs 58 and 59 loaded the machine.
+clone of bbc2427 in 10 min 31 s, while runs 58 and 59 loaded the machine,
+and on a clean clone of c85d9d7 in 9 min 45 s.

@@ -711,8 +711,8 @@ chain B clipped in bit 30, as the interface specification describes
 (AHB-Lite registers, Clipping flags). It is a late change to release 1.0's
 hand-off, made on the routed database of its leakage ECO and signed off
 as ``pdoa-status-eco``. Release 1.0 and the compact derivative do not have
-it: their RTL, testbench, scripts, settings and figures stay as they are,
-so make still rebuilds both.
+it: their RTL, testbench, scripts, settings and figures stayed as they
+were, so make rebuilt both at the status ECO's commits.
 
 Logic
 ~~~~~
@@ -1270,12 +1270,14 @@ and is signed off as two configurations, as release 1.0 is:
   [frozen] table against the closed layout.
 
 Releases 1.0 to 1.3 keep their RTL, testbench, scripts, settings, figures
-and hand-offs. The flow's steps take the version's changes only where its
-settings (``flow/pdoa/pdoa-lp.tcl``) ask for them, and release 1.0's
-layouts rebuilt with the changed steps are byte for byte those built
-before them. The figures in this section come from the flow's own timer
-on its own extraction unless a sign-off run is named; the run record is
-``runs/low_power.rst``.
+and hand-offs at their commits. The flow's steps take the version's
+changes only where its settings (``flow/pdoa/pdoa-lp.tcl``) ask for them,
+and release 1.0's layouts rebuilt with the changed steps were byte for
+byte those built before them. The version is now laid out from the RTL
+with the fabric reset mend, which the released designs lack. The figures
+in this section come from the flow's own timer on its own extraction
+unless a sign-off run is named; the run records are ``runs/low_power.rst``
+and, for the layout with the mend, ``runs/fabric_reset.rst``.
 
 Sources
 ~~~~~~~
@@ -1284,9 +1286,11 @@ The function is release 1.3's: STATUS [30:29] and [7:6] behave exactly as
 in ``pdoa-metal-eco``. The RTL is a third patch (``lp/lp_rtl.patch``)
 applied to copies of the RTL that already carry the status ECO's and the
 metal-only change's patches, in ``build/pdoa/lp/rtl``. This arrangement
-was chosen because it leaves ``rtl/`` and every released configuration's
+was chosen because it left ``rtl/`` and every released configuration's
 sources and netlists byte for byte as they were, and because the three
-patches in a row show exactly what each step changed. The testbench is the
+patches in a row show exactly what each step changed. The copies take
+the fabric reset mend from ``rtl/``, where it was made after release
+1.3. The testbench is the
 metal-only change's patched copy with its twelve runs, unchanged, since
 the gates change no function (``lp/pdoa-lp.json``).
 
